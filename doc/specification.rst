@@ -1,0 +1,246 @@
+Kinoite-RSMP specification
+==========================
+
+Kinoite-RSMP resamples the reference raster of one sensor stripe so that it lines up with the test image. The stripe is 200 pixels wide with 8-bit pixels. It is cut into 32x32 tiles on a 24-pixel grid, so neighbouring tiles overlap by 8 pixels. Each tile is transformed into the frequency domain, multiplied by a phase ramp for its sub-pixel offset, and transformed back. Its 24x24 core is written into an output band, which is read out as raster. The block is one channel of eight on the inspection ASIC. It is built flat in IHP SG13G2 at 120 MHz, with about 31,000 standard cells and twelve 512x64 single-port SRAMs.
+
+The final revision adds blur matching. Every bin is also scaled by a real gain from a 16-entry table, indexed by radial frequency, so that the reference matches the optics of the test image. Both revisions have the same top module (``kinoite_rsmp``), ports, outline, pins, macro placement and power grid.
+
+The ports and registers are specified in the interface document. This document gives the function, the number formats that make the reference model and the RTL agree bit for bit, the schedule, the memories, the clocks and resets, and the floorplan.
+
+Function
+--------
+
+Tiles
+~~~~~
+
+A band is 24 output lines. Band *b* of a stripe covers lines 24\ *b* to 24\ *b* + 23 and is cut into nine tiles. Tile *k* of band *b* takes input lines 24\ *b* − 4 to 24\ *b* + 27 and input columns 24\ *k* − 4 to 24\ *k* + 27. A column outside the stripe is replaced by the nearest stripe column (0 or 199). A line above the first line repeats the first line, and a line below the last line of the stripe repeats the last line. The tile's core, rows and columns 4 to 27, becomes output lines 24\ *b* to 24\ *b* + 23 and columns 24\ *k* to 24\ *k* + 23. The ninth tile contributes only columns 192 to 199, and a last band with fewer than 24 lines contributes only its lines.
+
+Pixels enter the transform centred: *x* = *p* − 128, where *p* is the 8-bit pixel.
+
+Transform
+~~~~~~~~~
+
+The forward transform of a tile is a 32-point transform of each row, followed by a 32-point transform of each column. Because the rows are real, the bins 17 to 31 of a row spectrum are conjugates of bins 15 to 1. Only columns *u* = 0 to 16 are stored and transformed in the column pass.
+
+Each bin (*u*, *v*) is multiplied by the factor
+
+    f(u, v) = fx(u) · fy(v),   fx(u) = exp(−j2π·ku·dx/32),   fy(v) = exp(−j2π·kv·dy/32)
+
+where *dx* and *dy* are the tile's effective offsets in pixels, and *ku*, *kv* are the signed frequencies: *k* for *k* < 16 and *k* − 32 for *k* > 16. At the Nyquist bin (index 16) the factor of that axis is replaced by its cosine, cos(π·d), so that the spectrum stays Hermitian. The final revision multiplies the factor by the gain *g*\ [*r*], with *r* = min(15, floor(sqrt(*ku*\ ² + *kv*\ ²))).
+
+The inverse transform runs over the columns (giving 17 columns of rows), then over each row, where bins 17 to 31 are formed as conjugates of the stored bins 15 to 1. The real part is kept and the imaginary part is discarded. The result is rounded to 1/16 of an input step and saturated to 0 to 4095 (8.4 format).
+
+Fixed-point transform
+~~~~~~~~~~~~~~~~~~~~~
+
+``TRANSFORM_WIDTH`` (*W*) is the width of the real and the imaginary part of every sample that the engines and the transpose banks carry, from 14 to 16. Samples are two's complement. All shifts below are arithmetic, and ``>>`` is a floor shift.
+
+Twiddle factors and ramp tables are 16-bit signed values with 14 fraction bits (1.0 is 16384). A complex product is rounded per part as (*p* + 8192) >> 14. A butterfly stage that scales rounds each part of its sum and of its difference as (*s* + 1) >> 1.
+
+The forward engine is a radix-2² decimation-in-frequency transform in five stages. It takes a frame of 32 samples *a*\ [*n*] in natural order and returns the bins in bit-reversed order, so that output position *p* holds bin bitrev5(*p*). Stage *s* pairs positions *i* and *i* + *h* in blocks of 2\ *h*, and writes the sum to *i* and the difference to *i* + *h*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - step
+     - span
+     - operation on position *p*
+   * - F1
+     - 16
+     - butterfly
+   * - F2
+     - 8
+     - butterfly; where *p*\ [4] = 1 the second input *b* is first replaced by −j·\ *b* (exact)
+   * - T1
+     -
+     - multiply by W^e, e = *p*\ [2:0] · (*p*\ [4] + 2·\ *p*\ [3])
+   * - F3
+     - 4
+     - butterfly
+   * - F4
+     - 2
+     - butterfly; where *p*\ [2] = 1 the second input is first replaced by −j·\ *b*
+   * - T2
+     -
+     - multiply by W^e, e = 4 · *p*\ [0] · (*p*\ [2] + 2·\ *p*\ [1])
+   * - F5
+     - 1
+     - butterfly
+
+W^e is the quantized twiddle (round(16384·cos(2π\ *e*/32)), −round(16384·sin(2π\ *e*/32))). A twiddle of 1 or −j leaves the sample unchanged or rotates it exactly, so an engine may skip those multiplications.
+
+The inverse engine is the transpose of the forward one. It takes bins in bit-reversed order, position *p* holding bin bitrev5(*p*), and returns samples in natural order, scaled by 32 against a normalized inverse transform.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 82
+
+   * - step
+     - span
+     - operation on position *p*
+   * - I1
+     - 1
+     - butterfly
+   * - U2
+     -
+     - multiply by conj(W^e), e = 4 · *p*\ [0] · (*p*\ [2] + 2·\ *p*\ [1])
+   * - I2
+     - 2
+     - butterfly; where *p*\ [2] = 1 the difference is replaced by j·(*a* − *b*) (exact) before it is scaled
+   * - I3
+     - 4
+     - butterfly
+   * - U1
+     -
+     - multiply by conj(W^e), e = *p*\ [2:0] · (*p*\ [4] + 2·\ *p*\ [3])
+   * - I4
+     - 8
+     - butterfly; where *p*\ [4] = 1 the difference is replaced by j·(*a* − *b*)
+   * - I5
+     - 16
+     - butterfly
+
+The butterfly stages that scale by one half are fixed for each pass:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 50
+
+   * - pass
+     - stages that scale
+     - sample at the pass output
+   * - forward row
+     - none
+     - row bins times 2^(W−14)
+   * - forward column
+     - F1, F2, F3, F4
+     - 2-D bins times 2^(W−18)
+   * - inverse column
+     - I1, I2
+     - times 2^(W−20)
+   * - inverse row
+     - I1, I2
+     - output pixel minus 128, times 2^(W−12)
+
+The forward row pass takes *x* · 2^(W−14) as the real part and 0 as the imaginary part. The stitcher converts the real part *c* of an inverse row output to the pixel min(4095, max(0, *c* · 2^(16−W) + 2048)).
+
+Phase ramp
+~~~~~~~~~~
+
+The effective offsets *Dx* and *Dy* are integers in 1/256 pixel, from −1024 to +1024. A phase is a 13-bit index *P*, which stands for the angle 2π\ *P*/8192. The unit phasor of *P* is exp(−j2π\ *P*/8192), built from two tables:
+
+* *A*\ [*a*] = (round(16384·cos(2π\ *a*/256)), −round(16384·sin(2π\ *a*/256))), *a* = 0 to 63
+* *B*\ [*b*] = (round(16384·cos(2π\ *b*/8192)), −round(16384·sin(2π\ *b*/8192))), *b* = 0 to 31
+
+With *q* = *P*\ [12:11], *a* = *P*\ [10:5] and *b* = *P*\ [4:0], *M* = *A*\ [*a*] · *B*\ [*b*] is rounded as a complex product, and the phasor is *M* rotated by (−j)^q, exactly: (*Mr*, *Mi*), (*Mi*, −\ *Mr*), (−\ *Mr*, −\ *Mi*) or (−\ *Mi*, *Mr*) for *q* = 0 to 3.
+
+For the bin (*u*, *v*) of the column pass, with *u* = 0 to 16 and *v* = bitrev5(*p*):
+
+1. *ku'* is 0 for *u* = 16 and *u* otherwise; *kv'* is 0 for *v* = 16, *v* for *v* < 16 and *v* − 32 for *v* > 16.
+2. *P* = (*ku'* · *Dx* + *kv'* · *Dy*) mod 8192, and *U* is its phasor.
+3. For each tile, *cx* and *cy* are the real parts of the phasors of (16·\ *Dx*) mod 8192 and (16·\ *Dy*) mod 8192, and *cxy* = (*cx* · *cy* + 8192) >> 14.
+4. The scale *s* is 16384 where neither index is 16, *cx* where only *u* is 16, *cy* where only *v* is 16, and *cxy* where both are.
+5. Final revision only: *s* is replaced by (*s* · *g*\ [*r*] + 16384) >> 15, with the gain *g* from 0 to 32768.
+6. The factor is (*U* · *s* + 8192) >> 14 for each part, and the bin is multiplied by it as a complex product.
+
+With every gain at 1.0 the final revision gives exactly the output of the base revision.
+
+Headroom and accuracy
+~~~~~~~~~~~~~~~~~~~~~
+
+The scaling is chosen so that no stage overflows for any 8-bit input and any offset with gains up to 1.0. The row pass output is bounded by 32 · 128 · 2^(W−14), half of full scale. The forward column output reaches full scale only at DC for an all-zero tile, where no rounding occurs. A Fourier shift by half a pixel has a 1-D interpolation kernel whose absolute sum is 2.73, so a worst-case tile reaches 2.73² ≈ 7.4 times the input swing. The inverse passes scale early enough to hold that with about a factor of two to spare.
+
+The reference model reports the error against the same tiled method in double precision (same tiles, margins and Nyquist rule), the largest magnitude reached at each pass for worst-case tiles, and, separately, the error of the tiled method itself against a whole-stripe resampler. Those figures and the command that makes them are in the section on model results.
+
+Schedule
+--------
+
+The forward engine runs the row pass of a tile (32 frames of 32 pixels) and writes bins 0 to 16 of each row into transpose bank 1. Once the last row is written, it runs the column pass, 17 frames, one for each stored column, read out of the same bank. The column pass streams through the phase ramp into the inverse engine, which writes transpose bank 2 column by column. When the last column is written, the inverse engine runs its row pass out of bank 2, 32 frames in which bins 17 to 31 are conjugates of stored ones, and hands each row to the stitcher.
+
+The row pass of the next tile starts directly after the column pass of the current one has read bank 1, and the inverse engine works on the row pass of the current tile meanwhile. Each engine is busy for 1,024 + 544 samples and about 50 cycles of turnaround a tile, so the tile period is 1,620 cycles. A band of nine tiles takes 14,580 cycles for 4,800 output pixels, 1,750 cycles for each 576 pixels, against the limit of 2,200.
+
+The engines run freely and carry a valid bit and a pass tag with each sample. Once a tile is admitted nothing can stall it, so the scheduler admits a tile only when all of the following hold:
+
+* ``CONTROL.ENABLE`` is 1;
+* the tile's 32 input lines are in the input band buffer, or the stripe has ended and all its lines are there;
+* an offset is queued;
+* its output band buffer is free or already assigned to its band;
+* 1,620 cycles have passed since the last admission.
+
+The offset, the global offset and (final revision) the working gain table that a tile uses are fixed when it is admitted.
+
+The column chain, from the bank 1 read to the bank 2 write, is limited to 100 cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - segment
+     - cycles
+   * - bank 1 read: address register, SRAM, capture register at the pins, bus register
+     - 3
+   * - forward engine: 31 in delay lines, up to 13 register stages
+     - 44
+   * - phase ramp: complex multiply and rounding
+     - 4
+   * - inverse engine
+     - 44
+   * - bank 2 write: bus register, register at the pins, SRAM
+     - 3
+   * - total
+     - 98
+
+A stage at the slow corner leaves about 6.9 ns of logic once clock-to-output, setup, uncertainty and derate are taken off 8.333 ns. A 16x16 multiplier with its add and rounding does not fit in that, so each transform multiplier has two register stages. The factor of the phase ramp, the radial index and the gain are computed ahead of the data from the bin counters, so the blur gain adds no cycle to the chain.
+
+Memories
+--------
+
+All twelve macros are RM_IHPSG13_1P_512x64_c2_bm_bist. BIST inputs are tied off, ``A_DLY`` is tied high, and every ``A_DOUT`` bit is captured by a register next to the macro with no logic in between, because the clock-to-output is about 6.5 ns at the slow corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - memory
+     - organisation
+   * - input band buffer (4)
+     - A ring of 64 lines. Ring line *L* is in macro *L* mod 4 at address 32·(*L* div 4) + *w*, word *w* = 0 to 24. Each stripe's lines follow the previous stripe's in the ring. A tile read and a write on one macro in one cycle are resolved read first.
+   * - transpose bank 1
+     - 272 words. Address 16·\ *u* + *y* div 2 holds rows *y* (bits 31:0) and *y* + 1 (bits 63:32) of column *u* = 0 to 16. A sample is stored as imaginary part in bits 31:16 and real part in bits 15:0 of its half, sign-extended. The row pass writes one half a cycle through ``A_BM``. The column pass reads a word every other cycle.
+   * - transpose bank 2
+     - The same layout as bank 1, written one half a cycle by the inverse column pass. The inverse row pass reads one word a cycle: for row *y* and input position *p*, bin *u* = bitrev5(*p*) is read from column *u* for *u* ≤ 16 and from column 32 − *u*, conjugated, otherwise.
+   * - output band buffer (6)
+     - Band buffer A in macros 0 to 2, B in 3 to 5. Line *l* of a band is in macro 3·\ *band* + *l* div 8 at address 64·(*l* mod 8) + *w*, *w* = 0 to 49, with four 12-bit pixels in bits 47:0 and zero in bits 63:48. Bands alternate between A and B.
+
+Each bank is written or read, never both, at any one time, so single-port macros serve.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - use
+   * - ``core_clk``
+     - ``clk``
+     - 8.333 ns
+     - everything but the AXI slave and register file
+   * - ``ctrl_clk``
+     - ``ctrl_clk``
+     - 16.666 ns
+     - AXI slave and register file
+
+``ctrl_clk`` comes from the chip's divider and is synchronous to ``clk``, its rising edges on every other ``clk`` rising edge. The two are timed together, and register values pass between them without synchronizers. A control register changes only on a control edge and holds for two core cycles. Every signal from the core to the control domain is a level that holds for at least two core cycles: the sticky status flags live in the core domain and are cleared by a request that the control domain holds for one control cycle, and the gain commit is a four-phase handshake of levels.
+
+Each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain (``sync_cell``). In ``test_mode`` the synchronizer is bypassed, so that scan controls the reset directly. The registers that the core reads are cleared synchronously on a control edge from the synchronized control reset, so the core never sees a torn value; only the AXI handshake registers are cleared asynchronously. The outcome of each reset alone is given in the interface document.
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1. Scan is full, one clock domain a chain and at most 400 flops a chain: chains 0 to 21 on ``core_clk`` and 22 to 23 on ``ctrl_clk``, stitched by placement. Every clock gate is a ``clock_gate`` wrapper around sg13g2_slgcp_1 with its test enable on ``scan_en``.
+
+Model results
+-------------
+
+The reference model in ``model/`` writes the testbench cases and reports its figures with ``make model``.

@@ -1,0 +1,20 @@
+package kinoite_pkg;
+
+  // transform word width, per real part
+  localparam int TRANSFORM_WIDTH = 15;
+
+  // stripe and tile geometry
+  localparam int STRIPE_WIDTH = 200;
+  localparam int LINE_WORDS = 25;
+  localparam int OUTPUT_LINE_WORDS = 50;
+  localparam int TILES_PER_BAND = 9;
+  localparam int BAND_LINES = 24;
+
+  // schedule, in core cycles
+  localparam int FORMER_LATENCY = 8;
+  localparam int COLUMN_START_DELAY = 1080;
+  localparam int ROW_START_DELAY = 650;
+  localparam int TILE_PERIOD = 1620;
+  localparam int PATH_LATENCY = 50;
+
+endpackage
