@@ -44,6 +44,8 @@ Units
 Memory wrapper
 --------------
 
+The floorplan finds the macros by their instance names: ``u_input_band/gen_macro[0..3]/u_sram``, ``u_output_band/gen_macro[0..5]/u_sram`` (band buffer A is 0 to 2), ``u_transform_path/u_bank1/u_sram`` and ``u_transform_path/u_bank2/u_sram``, each holding the macro as ``u_macro``.
+
 ``sram_512x64`` has the ports ``clk``, ``enable``, ``write``, ``address[8:0]``, ``write_data[63:0]``, ``write_mask[63:0]``, ``read_data[63:0]``. It registers its inputs at the pins, so a request presented in cycle *t* reaches the macro on the edge that ends cycle *t* + 1, and the read data are captured in a register at the pins on the next edge. Read data are therefore valid in cycle *t* + 3 and held until the next read. ``enable`` without ``write`` is a read.
 
 Sample streams

@@ -1,0 +1,99 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work, and again when the second set of cases below came in. Every finding was worked through a concrete case. The table keeps the failing case, its severity, the fix now in the design, and the test or run that covers it. The status of each run is kept in the README.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 12 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR1
+     - A band is nine tiles for 4,800 pixels. With full 1,024-sample column passes a band takes about 18,900 cycles, 2,264 cycles per 576 pixels against 2,200, and a figure per tile would hide it.
+     - blocks throughput
+     - Only columns 0 to 16 are stored and transformed; bins 17 to 31 are formed as conjugates in the inverse row pass. The tile period is 1,620 cycles, about 1,750 per 576 pixels, and the figure counts whole bands.
+     - bench run ``workload`` (``FIGURE tile_cycles``), goal ``bench_tile_cycles``
+   * - DR2
+     - With bin numbers 0 to 31 in the ramp, a half-pixel offset gives bin 31 the factor exp(−jπ·31/32) instead of exp(+jπ/32). The spectrum loses its symmetry and the output is off by up to 64 input steps.
+     - wrong output
+     - Signed frequencies (*k* − 32 above 16) on both axes, and the cosine at the Nyquist bin.
+     - model against the double-precision tiled reference at half-pixel offsets; bench runs ``stream`` and ``offsets``
+   * - DR3
+     - A gain near 2.0 (one integer bit) overflows the inverse engine.
+     - wrong output
+     - Gains from 0 to 1.0; written values above 1.0 are stored as 1.0.
+     - model headroom report; bench run ``gains`` writes a value above 1.0
+   * - DR4
+     - Against an untiled resampler the tiled method itself errs by several input steps near tile edges, so an accuracy figure taken that way fails at any word width.
+     - target unreachable
+     - The accuracy is measured against the same tiled method in double precision; the method's own edge error is reported separately.
+     - model figures in the specification
+   * - DR5
+     - A one-cycle core event on the core edge between two control edges is never sampled by the control domain, so half of all single bad lines or saturated tiles leave the status clear.
+     - wrong status
+     - Sticky flags live in the core domain and are read as levels; the clear is a request held for a whole control cycle.
+     - bench run ``errors`` with events on both core phases
+   * - DR6
+     - A 16-entry gain update straddles a tile boundary, and one tile is scaled by a mix of two tables.
+     - wrong output
+     - Shadow table and commit bit; the working table is copied whole between two tiles' gain lookups.
+     - bench run ``commit``
+   * - DR7
+     - After a core reset alone in mid-stripe the offset queue and the tiles lose their pairing for good, because the offset port has no stripe marker.
+     - wrong output, permanent
+     - ``off_sos`` on the offset port; after a core reset both ports drop to their next stripe start.
+     - bench run ``core_reset``
+   * - DR8
+     - An asynchronous control reset reaches core logic that reads the enable and the global offset over paths of different delay, so a tile can be refused while its offset is popped, or a torn offset is used.
+     - wrong output, rare
+     - Registers read by the core are cleared synchronously on a control edge from the synchronized reset; only the AXI handshake is cleared asynchronously.
+     - bench run ``ctrl_reset``; crossing check
+   * - DR9
+     - The outline first quoted was the 50% outline for 0.604 mm² of cells. Six rows and three 90 um channels need 1,418 um, more than the 50% outline gives below 0.53 mm².
+     - blocks the outline
+     - Outline derived from the measured area by the 50% rule; channel height derived from it, and below 75 um the plan is revisited before freeze.
+     - synthesis area and floorplan run; floorplan check script
+   * - DR10
+     - A multiplier with its add and rounding in one stage needs more than the 6.9 ns that a stage leaves at the slow corner.
+     - blocks setup at the slow corner
+     - Two register stages per transform multiplier; the column chain stays within 100 cycles.
+     - placed timing at the slow corner; column-chain latency script
+   * - DR11
+     - The clock tree reaches about 3 mm (spine, then channel 3), about 2.3 ns of insertion, and a short control tree would reach its registers 1.3 ns before the core registers it exchanges data with.
+     - costs margin
+     - Core tree budgeted at about 2.3 ns; control tree matched at its crossing registers; OCV of unshared branches counted in long-path budgets.
+     - clock tree run, insertion and skew by clock; hold at the fast corner
+   * - DR12
+     - An SRAM clock 0.5 to 1.0 ns early leaves hold slack of −0.28 ns at the slow corner on about 900 SRAM inputs.
+     - costs margin
+     - SRAM clock lead where the tree allows, else a delay cell per driven input at its pin register.
+     - clock tree and hold repair run, hold at both corners
+   * - DR13
+     - With only the SRAM-side registers in the channels the spine holds about 65% (base) and 72% (final) before the tree and repairs add 15 to 20%.
+     - blocks the final revision
+     - Planned channel share (pin registers, input band writer, offset queue, tile former, address logic, delay lines, gain table); at most 60% in the spine for the final netlist.
+     - utilization by region script; final revision placement run
+   * - DR14
+     - Core reset near a stripe boundary: the input has already taken ``ref_sos`` and the first lines of stripe 6 while the queue still holds stripe 5's offsets. After the reset the reference side resumes at stripe 7 and the offset side at stripe 6, and every later stripe is aligned with the wrong offsets, with no flag.
+     - wrong output, permanent
+     - A two-bit stripe number on each port (``ref_stripe``, ``off_stripe``). After a core reset the first stripe start on each side is held; if the numbers differ, the side that is behind drops its whole stripe until they match.
+     - bench run ``core_reset`` with the reset where the reference side is a stripe ahead
+   * - DR15
+     - The two clock ports are timed as aligned with 50 ps of hold uncertainty, but on the chip they arrive over separate branches; 5% OCV on 1 ns of unshared clock each gives up to 100 ps of skew, so a register value can race across the crossing, invisible in the block's timing model.
+     - wrong output, rare
+     - An allowance of 0.3 ns for skew between the two clock ports is added to setup and hold uncertainty between the clocks in both directions, and the integration notes require the chip to hold the ports within it.
+     - constraints (``func`` mode) and timing at both corners
+   * - DR16
+     - Final revision: a commit copied at the next admission changes the gains while the previous tile's last column-pass bins (about 47) still have to pass the ramp.
+     - wrong output
+     - A commit seen at an admission is armed and copied only once the previous tile's last bin has passed the gain lookup; with no tile in flight it is copied at once; gain writes are held while ``COMMIT`` reads 1.
+     - bench run ``commit``, which checks every tile against one whole table
+   * - DR17
+     - Final revision: a control reset alone returns the shadow gains to 1.0 while the core keeps using the old working table; a core reset alone could return the working table to 1.0 while software reads the old gains. Neither sets a flag.
+     - wrong output
+     - The working table is kept through a core reset, and a control reset sets ``COMMIT`` so that gains of 1.0 are copied before the next tile.
+     - bench run ``commit`` (both resets)
