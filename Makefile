@@ -28,3 +28,4 @@ endef
 
 include flow/synth.mk
 include flow/pnr.mk
+include model/model.mk
