@@ -117,6 +117,9 @@ Malformed input is handled as follows, and each case sets a sticky flag in ``STA
    * - a line of more than 25 words
      - line length
      - words after the 25th are dropped up to and including the word with ``ref_eol``
+   * - a line of exactly 25 words without ``ref_eol``, followed by ``ref_sol``
+     - none
+     - the line is complete
    * - a word without ``ref_sol`` outside a line, inside a stripe
      - marker
      - the word is dropped
@@ -133,7 +136,7 @@ Malformed input is handled as follows, and each case sets a sticky flag in ``STA
      - marker
      - the offset is used as it stands
 
-``ref_ready`` is low while the input band buffer has no free line, while the writer completes a short line, and while it waits for the offset side after a core reset. The buffer holds 64 lines. Lines of a band are released once the last tile of the band has been read from the buffer, so that up to one band and a half can be queued ahead of the tile in work.
+Reference words enter a two-word input buffer. ``ref_ready`` is low when that buffer is full, which happens while the input band buffer has no free line, while the writer completes a short line, while a tile read holds the writer off, and while the writer waits for the offset side after a core reset. The buffer holds 64 lines. Lines of a band are released once the last tile of the band has been read from the buffer, so that up to one band and a half can be queued ahead of the tile in work.
 
 Tile offsets
 ------------
@@ -199,7 +202,7 @@ Where requests meet
    * - a ``STATUS`` flag set by the core in the cycle where a write of 1 clears it
      - the flag stays set
    * - a reference word and a tile read on one input band macro in one cycle
-     - the read goes first; the write waits one cycle with ``ref_ready`` low
+     - the read goes first; the word waits in the input buffer for one cycle
    * - ``ENABLE`` cleared in mid-stripe
      - no further tile is admitted; tiles in flight complete, and a band whose nine tiles are complete is delivered. Input and offsets are still accepted while there is room. Setting ``ENABLE`` again resumes at the next tile.
    * - ``GLOBAL_OFFSET`` written in mid-stripe
@@ -223,7 +226,7 @@ Each reset is asserted asynchronously and released through a synchronizer in its
    * - reset
      - outcome
    * - ``rst_n`` alone
-     - Every buffer, pipeline and status flag is cleared, and an output band in progress is abandoned. The register file keeps its values, and the working gain table is kept. The reference port then drops words until one with ``ref_sos``, and the offset port drops offsets until one with ``off_sos``. That word and that offset are held until both are present. If their stripe numbers are equal, both stripes start. Otherwise the side that is behind (the other number minus its own, modulo 4, is 1 or 2) drops its whole stripe and waits for its next stripe start.
+     - Every buffer, pipeline and status flag is cleared, and an output band in progress is abandoned. The register file keeps its values, and the working gain table is kept. The reference port then drops words until one with ``ref_sos``, and the offset port drops offsets until one with ``off_sos``. That word and that offset are held until both are present. If their stripe numbers are equal, both stripes start. Otherwise the side that is behind drops its whole stripe and waits for its next stripe start. The offset side is behind when the reference number minus the offset number, modulo 4, is 1, and the reference side is behind otherwise. Words and offsets dropped this way set no flag.
    * - ``ctrl_rst_n`` alone
      - The registers return to their reset values, so ``ENABLE`` clears and the core admits no further tile. Tiles in flight complete and are delivered. Status flags are kept, because they live in the core domain. Final revision: the shadow gains return to 1.0 and ``COMMIT`` is set, so that gains of 1.0 are copied before the next tile is admitted. An AXI transfer in progress is abandoned.
    * - both

@@ -1,0 +1,135 @@
+module offset_queue (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [11:0] off_dx,
+  input  logic [11:0] off_dy,
+  input  logic        off_sos,
+  input  logic [1:0]  off_stripe,
+  input  logic        off_valid,
+  output logic        off_ready,
+
+  input  logic [11:0] global_dx,
+  input  logic [11:0] global_dy,
+
+  output logic        head_valid,
+  output logic [11:0] head_dx,
+  output logic [11:0] head_dy,
+  output logic        head_saturated,
+  output logic        head_sos,
+  input  logic        pop,
+
+  output logic        sync_off_valid,
+  output logic [1:0]  sync_off_stripe,
+  input  logic        sync_ref_valid,
+  input  logic [1:0]  sync_ref_stripe
+);
+
+  // queue entries, written straight from the port
+  logic [26:0] entry [8];
+  logic [2:0]  entry_write;
+  logic [2:0]  entry_read;
+  logic [3:0]  entry_count;
+  logic [3:0]  entry_count_next;
+  logic [7:0]  entry_clk;
+  logic        push;
+  logic        discard;
+  logic        remove;
+
+  assign push = off_valid & off_ready;
+  assign remove = pop | discard;
+  assign entry_count_next = entry_count + {3'd0, push} - {3'd0, remove};
+
+  for (genvar i = 0; i < 8; i++) begin : gen_entry
+    clock_gate u_gate (
+      .clk(clk),
+      .enable(push & (entry_write == 3'(i))),
+      .test_enable(scan_en),
+      .gated_clk(entry_clk[i])
+    );
+
+    logic [26:0] stored;
+
+    always_ff @(posedge entry_clk[i]) begin
+      stored <= {off_stripe, off_sos, off_dy, off_dx};
+    end
+
+    assign entry[i] = stored;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_write <= 3'd0;
+      entry_read <= 3'd0;
+      entry_count <= 4'd0;
+      off_ready <= 1'b0;
+    end else begin
+      entry_write <= entry_write + {2'd0, push};
+      entry_read <= entry_read + {2'd0, remove};
+      entry_count <= entry_count_next;
+      off_ready <= ~entry_count_next[3];
+    end
+  end
+
+  // head
+  logic        present;
+  logic [11:0] raw_dx;
+  logic [11:0] raw_dy;
+  logic [1:0]  head_stripe;
+
+  assign present = entry_count != 4'd0;
+  assign {head_stripe, head_sos, raw_dy, raw_dx} = entry[entry_read];
+
+  // resynchronization after reset
+  logic       resync;
+  logic [1:0] stripe_lead;
+  logic       offset_behind;
+
+  assign sync_off_valid = resync & present & head_sos;
+  assign sync_off_stripe = head_stripe;
+  assign stripe_lead = sync_ref_stripe - head_stripe;
+
+  // with the stripes two apart the reference side gives way, so exactly one side drops
+  assign offset_behind = stripe_lead == 2'd1;
+  assign discard = resync & present & (~head_sos | (sync_ref_valid & offset_behind));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      resync <= 1'b1;
+    end else if (sync_off_valid & sync_ref_valid & (sync_ref_stripe == head_stripe)) begin
+      resync <= 1'b0;
+    end
+  end
+
+  assign head_valid = present & ~resync;
+
+  // global offset and saturation
+  logic signed [12:0] sum_dx;
+  logic signed [12:0] sum_dy;
+  logic               saturated_dx;
+  logic               saturated_dy;
+
+  assign sum_dx = $signed({raw_dx[11], raw_dx}) + $signed({global_dx[11], global_dx});
+  assign sum_dy = $signed({raw_dy[11], raw_dy}) + $signed({global_dy[11], global_dy});
+
+  offset_clamp u_clamp_dx (
+    .sum(sum_dx),
+    .offset(head_dx),
+    .saturated(saturated_dx)
+  );
+
+  offset_clamp u_clamp_dy (
+    .sum(sum_dy),
+    .offset(head_dy),
+    .saturated(saturated_dy)
+  );
+
+  assign head_saturated = saturated_dx | saturated_dy;
+
+`ifndef SYNTHESIS
+  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)
+    else $error("pop with no offset queued");
+`endif
+
+endmodule
