@@ -3,22 +3,28 @@
   "files": [
     "rtl/kinoite_pkg.sv",
     "rtl/revision_blur.sv",
-    "rtl/sram_512x64.sv",
-    "rtl/clock_gate.sv",
-    "rtl/sync_cell.sv",
-    "rtl/forward_transform.sv",
-    "rtl/inverse_transform.sv",
-    "rtl/phase_ramp.sv",
-    "rtl/transpose_bank.sv",
-    "rtl/transform_path.sv",
-    "rtl/input_band.sv",
-    "rtl/tile_former.sv",
-    "rtl/offset_queue.sv",
-    "rtl/tile_scheduler.sv",
-    "rtl/stitcher.sv",
-    "rtl/output_band.sv",
     "rtl/axi_regs.sv",
-    "rtl/kinoite_rsmp.sv"
+    "rtl/clock_gate.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/delay_feedback_stage.sv",
+    "rtl/eighth_rotator.sv",
+    "rtl/forward_transform.sv",
+    "rtl/input_band.sv",
+    "rtl/inverse_transform.sv",
+    "rtl/kinoite_rsmp.sv",
+    "rtl/offset_clamp.sv",
+    "rtl/offset_queue.sv",
+    "rtl/output_band.sv",
+    "rtl/phase_ramp.sv",
+    "rtl/phasor_tables.sv",
+    "rtl/sram_512x64.sv",
+    "rtl/stitcher.sv",
+    "rtl/sync_cell.sv",
+    "rtl/tile_former.sv",
+    "rtl/tile_scheduler.sv",
+    "rtl/transform_path.sv",
+    "rtl/transpose_bank.sv",
+    "rtl/twiddle_rom.sv"
   ],
   "inc": [],
   "clocks": [
@@ -48,6 +54,7 @@
   "bench": {
     "top": "kinoite_rsmp_tb",
     "files": [
+      "tb/stream_checker.sv",
       "tb/kinoite_rsmp_tb.sv"
     ],
     "inc": [

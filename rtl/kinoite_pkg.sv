@@ -11,10 +11,10 @@ package kinoite_pkg;
   localparam int BAND_LINES = 24;
 
   // schedule, in core cycles
-  localparam int FORMER_LATENCY = 8;
-  localparam int COLUMN_START_DELAY = 1080;
-  localparam int ROW_START_DELAY = 650;
+  localparam int FORMER_LATENCY = 12;
+  localparam int COLUMN_START_DELAY = 1065;
+  localparam int ROW_START_DELAY = 635;
   localparam int TILE_PERIOD = 1620;
-  localparam int PATH_LATENCY = 50;
+  localparam int PATH_LATENCY = 46;
 
 endpackage

@@ -14,7 +14,6 @@ module sram_512x64 (
   logic [8:0]  pin_address;
   logic [63:0] pin_data;
   logic [63:0] pin_mask;
-  logic        capture;
   logic [63:0] macro_data;
 
   always_ff @(posedge clk) begin
@@ -45,15 +44,9 @@ module sram_512x64 (
     .A_BIST_BM(64'd0)
   );
 
+  // capture at the pins with no logic ahead of it; the macro holds its output between reads
   always_ff @(posedge clk) begin
-    capture <= pin_enable & ~pin_write;
-  end
-
-  // capture at the pins, no logic ahead of it
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      read_data <= macro_data;
-    end
+    read_data <= macro_data;
   end
 
 endmodule

@@ -26,7 +26,7 @@ module tile_former (
 
   // counts run from the cycle after tile_start
   localparam int LAST_READ = 32 * 31 + 4;
-  localparam int STREAM_OFFSET = FORMER_LATENCY - 2;
+  localparam int STREAM_OFFSET = FORMER_LATENCY - 3;
   localparam int LAST_COUNT = STREAM_OFFSET + 1023;
 
   // tile registers
@@ -185,22 +185,45 @@ module tile_former (
     end
   end
 
-  assign line_bits = {buffer[position[5]][4], buffer[position[5]][3], buffer[position[5]][2],
-                      buffer[position[5]][1], buffer[position[5]][0]};
+  // select stage, so that the wide byte mux starts from flops
+  logic       select_valid;
+  logic       select_first;
+  logic       select_buffer;
+  logic [5:0] select_index;
+  logic [4:0] select_row;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_valid <= 1'b0;
+      select_first <= 1'b0;
+    end else begin
+      select_valid <= streaming;
+      select_first <= streaming & (position[4:0] == 5'd0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    select_buffer <= position[5];
+    select_index <= clamped_index;
+    select_row <= position[9:5];
+  end
+
+  assign line_bits = {buffer[select_buffer][4], buffer[select_buffer][3], buffer[select_buffer][2],
+                      buffer[select_buffer][1], buffer[select_buffer][0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pix_valid <= 1'b0;
       pix_first <= 1'b0;
     end else begin
-      pix_valid <= streaming;
-      pix_first <= streaming & (position[4:0] == 5'd0);
+      pix_valid <= select_valid;
+      pix_first <= select_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    pix_data <= line_bits[{clamped_index, 3'd0} +: 8] ^ 8'h80;
-    pix_row <= position[9:5];
+    pix_data <= line_bits[{select_index, 3'd0} +: 8] ^ 8'h80;
+    pix_row <= select_row;
   end
 
 `ifndef SYNTHESIS

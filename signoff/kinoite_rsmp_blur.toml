@@ -19,6 +19,56 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# clock and reset ports, which the limits leave without an entry
+[[timing.port]]
+name = "clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ctrl_clk"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "rst_n"
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "ctrl_rst_n"
+driver = "sg13g2_buf_4"
+
+# functional ports in shift mode keep their functional budgets
+[[timing.port]]
+name = "ref_*"
+modes = ["shift"]
+input_ns = [0.0, 3.3]
+output_ns = [0.0, 3.3]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "off_*"
+modes = ["shift"]
+input_ns = [0.0, 4.2]
+output_ns = [0.0, 4.2]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "aln_*"
+modes = ["shift"]
+input_ns = [0.0, 3.75]
+output_ns = [0.0, 3.75]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 8.3]
+output_ns = [0.0, 8.3]
+driver = "sg13g2_buf_4"
+load_ff = 15
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

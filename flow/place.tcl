@@ -1,0 +1,41 @@
+source [file dirname [info script]]/common.tcl
+load_checkpoint $::env(BUILD)/3_pdn.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# global placement
+# timing-driven mode stays off because it fails on IHP once the flops are scan flops
+global_placement -density $place_density
+
+# electrical repair
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout sg13g2_tiehi/L_HI
+repair_tie_fanout sg13g2_tielo/L_LO
+
+# legalisation
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+set unplaced {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![$inst isPlaced]} {
+    lappend unplaced [$inst getName]
+  }
+}
+if {[llength $unplaced] > 0} {
+  utl::error FLW 30 "[llength $unplaced] unplaced instances, first [lindex $unplaced 0]"
+}
+
+# placed timing
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+}
+report_tns -digits 3
+
+write_checkpoint $::env(BUILD)/4_place.odb
