@@ -9,6 +9,8 @@
     "rtl/delay_feedback_stage.sv",
     "rtl/eighth_rotator.sv",
     "rtl/forward_transform.sv",
+    "rtl/frame_counter.sv",
+    "rtl/frame_store.sv",
     "rtl/input_band.sv",
     "rtl/inverse_transform.sv",
     "rtl/kinoite_rsmp.sv",
