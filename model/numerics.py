@@ -2,7 +2,7 @@ import math
 
 import numpy as np
 
-TRANSFORM_WIDTH = 15
+TRANSFORM_WIDTH = 14
 POINTS = 32
 UNITY = 16384
 

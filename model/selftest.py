@@ -1,5 +1,7 @@
 import argparse
+import re
 import sys
+from pathlib import Path
 
 import numpy as np
 
@@ -139,6 +141,16 @@ def check_stripe_rules(failures):
     print("stripe rules checked")
 
 
+def check_width(failures):
+    package = Path(__file__).resolve().parent.parent / "rtl" / "kinoite_pkg.sv"
+    match = re.search(r"TRANSFORM_WIDTH\s*=\s*(\d+)", package.read_text())
+    if match is None:
+        failures.append("TRANSFORM_WIDTH not found in the RTL package")
+    elif int(match.group(1)) != numerics.TRANSFORM_WIDTH:
+        failures.append(f"TRANSFORM_WIDTH is {match.group(1)} in the RTL and {numerics.TRANSFORM_WIDTH} in the model")
+    print("width checked against the RTL package")
+
+
 def main():
     parser = argparse.ArgumentParser(prog="python3 -m model.selftest")
     parser.add_argument("--fault", choices=["twiddle", "line"],
@@ -151,6 +163,7 @@ def main():
 
     rng = np.random.default_rng(20)
     failures = []
+    check_width(failures)
     check_tables(failures)
     check_exact_engines(rng, failures)
     check_integer_engines(rng, failures)

@@ -1,7 +1,7 @@
 package kinoite_pkg;
 
   // transform word width, per real part
-  localparam int TRANSFORM_WIDTH = 15;
+  localparam int TRANSFORM_WIDTH = 14;
 
   // stripe and tile geometry
   localparam int STRIPE_WIDTH = 200;
