@@ -75,4 +75,15 @@ set_output_delay {*}$ctrl_outside -max 8.3 [get_ports -filter "direction == outp
 set_output_delay {*}$ctrl_outside -min 0.0 [get_ports -filter "direction == output" s_axi_*]
 
 # scan ports
-# scan_in and scan_out carry no data in functional mode and are timed in the shift mode only.
+# The chains are stitched at placement and idle in functional mode, but the first flop of each chain still
+# has its scan input timed, so each port gets a budget against its chain's clock.
+set core_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16] scan_in[17] scan_in[18] scan_in[19] scan_in[20] scan_in[21]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15] scan_out[16] scan_out[17] scan_out[18] scan_out[19] scan_out[20] scan_out[21]}]
+set_input_delay {*}$core_outside -max 4.0 $core_scan_in
+set_input_delay {*}$core_outside -min 0.0 $core_scan_in
+set_output_delay {*}$core_outside -max 4.0 $core_scan_out
+set_output_delay {*}$core_outside -min 0.0 $core_scan_out
+set_input_delay {*}$ctrl_outside -max 8.3 [get_ports {scan_in[22] scan_in[23]}]
+set_input_delay {*}$ctrl_outside -min 0.0 [get_ports {scan_in[22] scan_in[23]}]
+set_output_delay {*}$ctrl_outside -max 8.3 [get_ports {scan_out[22] scan_out[23]}]
+set_output_delay {*}$ctrl_outside -min 0.0 [get_ports {scan_out[22] scan_out[23]}]

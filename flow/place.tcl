@@ -8,6 +8,9 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # timing-driven mode stays off because it fails on IHP once the flops are scan flops
 global_placement -density $place_density
 
+# scan chains
+source [file dirname [info script]]/scan_stitch.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

@@ -20,7 +20,7 @@ endef
 
 OPENROAD_PYTHON = $(OPENROAD) -python -no_splash -exit
 
-.PHONY: outline floorplan pdn place check_floorplan utilization picture place_sta
+.PHONY: outline floorplan pdn place check_floorplan utilization picture place_sta scan_shift
 
 ifeq ($(DESIGN),kinoite_rsmp)
 $(BASE_BUILD)/outline.tcl: $(BASE_BUILD)/synth_report.txt $(call stamp,outline,scripts/outline.py flow/settings.tcl)
@@ -37,8 +37,14 @@ $(BUILD)/2_floorplan.odb: $(NETLIST) $(OUTLINE) $(call stamp,floorplan,flow/floo
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(call stamp,pdn,flow/pdn.tcl $(PNR_COMMON))
 	$(call openroad_stage,flow/pdn.tcl,$(BUILD)/3_pdn.log)
 
-$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(call stamp,place,flow/place.tcl $(PNR_COMMON) $(SDC))
+# placement with scan stitching, which also writes scan_chains.txt
+$(BUILD)/4_place.odb: $(BUILD)/3_pdn.odb $(call stamp,place,flow/place.tcl flow/scan_stitch.tcl $(PNR_COMMON) $(SDC))
 	$(call openroad_stage,flow/place.tcl,$(BUILD)/4_place.log)
+
+$(BUILD)/scan_chains.txt: $(BUILD)/4_place.odb
+
+scan_shift: $(BUILD)/scan_chains.txt
+	scripts/scan_shift.sh $(BUILD) </dev/null
 
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb

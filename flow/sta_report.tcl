@@ -115,11 +115,10 @@ foreach corner $corners {
 # checks
 set setup_log {}
 set heading {}
-# scan ports are timed in the shift mode only, as the sign-off treats ports that scan insertion adds
 foreach line [split [captured { check_setup -verbose }] \n] {
   if {[string match "Warning:*" $line]} {
     set heading $line
-  } elseif {[string trim $line] ne "" && !($mode eq "func" && [regexp {^\s*scan_(in|out)\[} $line])} {
+  } elseif {[string trim $line] ne ""} {
     if {$heading ne ""} { lappend setup_log $heading; set heading {} }
     lappend setup_log $line
   }

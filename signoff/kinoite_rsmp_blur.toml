@@ -69,6 +69,19 @@ output_ns = [0.0, 8.3]
 driver = "sg13g2_buf_4"
 load_ff = 15
 
+# scan ports in functional mode, where only the first and last flop of each chain see them
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+load_ff = 15
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

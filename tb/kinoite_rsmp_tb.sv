@@ -628,8 +628,15 @@ module kinoite_rsmp_tb;
       if (s_axi_wvalid && s_axi_wready) data_done = 1'b1;
       if (address_done && data_done) write_accept_cycle = cycle;
       @(negedge clk);
-      if (address_done) s_axi_awvalid = 1'b0;
-      if (data_done) s_axi_wvalid = 1'b0;
+      // an accepted request no longer holds its fields, so the response must come from the accepted ones
+      if (address_done) begin
+        s_axi_awvalid = 1'b0;
+        s_axi_awaddr = 12'hFFC;
+      end
+      if (data_done) begin
+        s_axi_wvalid = 1'b0;
+        s_axi_wstrb = 4'h0;
+      end
     end
     last_progress = cycle;
     delay = bready_delay;
@@ -1320,6 +1327,15 @@ module kinoite_rsmp_tb;
     $display("read and write on one address accepted in the same cycle in %0d of 3 trials", same_cycle);
     if (same_cycle == 0) fail("no read and write were accepted in the same cycle");
     write_register(GLOBAL_ADDRESS, 32'h0);
+
+    // test mode hands the control reset straight to its pin
+    @(negedge clk);
+    test_mode = 1'b1;
+    check_register(ID_ADDRESS, revision == 2 ? FINAL_ID : BASE_ID);
+    write_register(GLOBAL_ADDRESS, 32'h0000_0077);
+    check_register(GLOBAL_ADDRESS, 32'h0000_0077);
+    @(negedge clk);
+    test_mode = 1'b0;
 
     // back-pressure on both responses
     bready_delay = 9;
