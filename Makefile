@@ -29,3 +29,7 @@ endef
 include flow/synth.mk
 include flow/pnr.mk
 include model/model.mk
+
+.PHONY: ci
+ci:
+	scripts/ci.sh

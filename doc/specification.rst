@@ -178,7 +178,7 @@ The column chain, from the bank 1 read to the bank 2 write, is limited to 100 cy
 
    * - segment
      - cycles
-   * - bank 1 read: address register, SRAM, capture register at the pins, bus register
+   * - bank 1 read: request, pin registers, SRAM, capture register at the pins
      - 3
    * - forward engine: 31 in delay lines, up to 13 register stages
      - 44
@@ -186,10 +186,12 @@ The column chain, from the bank 1 read to the bank 2 write, is limited to 100 cy
      - 4
    * - inverse engine
      - 44
-   * - bank 2 write: bus register, register at the pins, SRAM
+   * - bank 2 write: bus register, pin registers, SRAM
      - 3
-   * - total
+   * - budget
      - 98
+
+The chain is counted from the cycle in which the bank 1 read request of a column's first word is presented to the clock edge on which the bank 2 macro writes that column's first sample. ``scripts/column_chain.sh`` measures it in a simulation of the transform path and fails above 100 cycles.
 
 A stage at the slow corner leaves about 6.9 ns of logic once clock-to-output, setup, uncertainty and derate are taken off 8.333 ns. A 16x16 multiplier with its add and rounding does not fit in that, so each transform multiplier has two register stages. The factor of the phase ramp, the radial index and the gain are computed ahead of the data from the bin counters, so the blur gain adds no cycle to the chain.
 
@@ -240,7 +242,91 @@ Each reset is asserted asynchronously and released through a two-stage synchroni
 
 The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 25 MHz with ``scan_en`` and ``test_mode`` at 1. Scan is full, one clock domain a chain and at most 400 flops a chain: chains 0 to 21 on ``core_clk`` and 22 to 23 on ``ctrl_clk``, stitched by placement. Every clock gate is a ``clock_gate`` wrapper around sg13g2_slgcp_1 with its test enable on ``scan_en``.
 
+Floorplan
+---------
+
+The outline is a rectangle of width 1.5 *H* and height *H*. It is sized from the base netlist's standard-cell area *A* so that the cells fill half of the core less the twelve macros and the keep-out: 0.95 · 1.5 *H*\ ² = 2 *A* + 12 · 784.48 · 191.34 um². The keep-out, a fifth of the width by a quarter of the height, takes the north-east corner. It carries a placement blockage and routing blockages on Metal1 to Metal4, and the grid leaves it alone below Metal5.
+
+The twelve macros stand in six rows of two, unrotated, on the west of the core. Rows face each other in pairs across three horizontal channels, and the two rows of a back-to-back pair are 5.22 um apart, so that every row lies on the row grid. The south row is flush with the south edge and the north row with the north edge, so the three channels share the rest of the height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - row (from south)
+     - orientation
+     - west slot
+     - east slot
+     - channel
+   * - 1
+     - MX, pins north
+     - output band A0
+     - output band A2
+     - 1
+   * - 2
+     - R0, pins south
+     - output band A1
+     - transpose bank 1
+     - 1
+   * - 3
+     - MX, pins north
+     - output band B0
+     - output band B2
+     - 2
+   * - 4
+     - R0, pins south
+     - output band B1
+     - transpose bank 2
+     - 2
+   * - 5
+     - MX, pins north
+     - input band 0
+     - input band 2
+     - 3
+   * - 6
+     - R0, pins south
+     - input band 1
+     - input band 3
+     - 3
+
+The array is 1,570 um wide. The logic region east of it, the spine, joins the channels, because a signal can cross a macro only on Metal5 and only from east to west. The reference and offset pins sit on the west edge at the mouth of channel 3, the aligned-pixel pins on the east edge below the keep-out, and the clock, reset, AXI and test pins on the south edge within the spine. A pin under a macro row could not be reached.
+
+The grid uses Metal5 and TopMetal1 only. TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um, run north to south over the whole core and are the block's supply pins. The Metal1 rails reach them through via stacks in the spine and the channels. Metal5 straps, 2 um wide at a pitch of 25.2 um, run east to west over every macro row and cross the macros' Metal4 supply pins. They take about 16% of Metal5 over the array and leave the rest to the buses that cross it.
+
+Scan chains are stitched after global placement. The flops of each clock are laid on one path that runs through the spine and makes a side trip into each channel, and the path is cut into chains of equal length.
+
+The measured outline, channel height and utilization by region of each run are in the run records.
+
 Model results
 -------------
 
-The reference model in ``model/`` writes the testbench cases and reports its figures with ``make model``.
+The reference model in ``model/`` writes the testbench cases (``python3 -m model.make_cases``) and reports its figures with ``python3 -m model.figures``. The figures below come from that command at the commit that set ``TRANSFORM_WIDTH``. Errors are in input steps, one step being one code of the 8-bit input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``TRANSFORM_WIDTH``
+     - testbench images, rms
+     - testbench images, peak
+     - natural test images, rms
+     - natural test images, peak
+   * - 14
+     - 0.715
+     - 6.57
+     - 0.632
+     - 3.55
+   * - 15
+     - 0.359
+     - 2.99
+     - 0.315
+     - 1.91
+   * - 16
+     - 0.179
+     - 1.60
+     - 0.158
+     - 0.89
+
+``TRANSFORM_WIDTH`` is 14, the width whose netlist comes nearest the estimated cell count (see the run records). At that width the error is about three times the planned quarter step rms. Only a width of 16 meets the planned rms figure, and none meets the planned peak of one step on every testbench image. The output of a 14-bit engine has a resolution of a quarter step, so the two low bits of the 8.4 pixel are always 0.
+
+The headroom at every pass, for every width, with worst-case tiles (all zero, all 255, checkerboards, and tiles built to maximise the half-pixel kernel) is 2.0 at the forward row output, exactly 1.0 at the forward column output (reached only by the DC bin of an all-zero tile, with no rounding), 1.0 at the ramp and the inverse column input, and 2.15 at the inverse row output with gains of 1.0. The half-pixel interpolation kernel has an absolute sum of 2.728 in each axis. With adversarial gain tables (gains of 0 and 1.0 on alternate rings) the inverse row output reaches 16,337 of 16,384 at W = 15, so the final revision has almost no headroom left for such tables. Only offsets on a 32-step grid were searched, so an overflow at finer offsets is not excluded.
+
+The tiled method itself, in double precision, against a resampler of the whole stripe with the same offset, errs by 0.76 steps rms (5.0 peak) on the natural image and by 6.2 steps rms (53 peak) over all test images at half a pixel on both axes, most of it on sharp edges and noise. The 4-pixel margin is too small for sub-pixel Fourier shifts of high-contrast content. No word width changes this figure.

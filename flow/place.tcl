@@ -17,6 +17,9 @@ repair_design
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# setup repair on placement parasitics, before the tree; hold waits for the tree
+repair_timing -setup -setup_margin 0.05 -max_passes 5
+
 # legalisation
 detailed_placement
 optimize_mirroring
