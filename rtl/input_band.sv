@@ -108,14 +108,8 @@ module input_band (
   logic [1:0]  record_last;
   logic [2:0]  record_count;
 
-  // a full ring has the pointers 64 apart, which the seventh bit tells from empty
-  assign line_free = (line_pointer ^ tail_pointer) != 7'b1000000;
   assign record_last = record_write - 2'd1;
 
-  assign stripe_valid = record_count != 3'd0;
-  assign stripe_base = record_base[record_read][5:0];
-  assign stripe_lines = record_lines[record_read];
-  assign stripe_ended = record_ended[record_read];
 
   // writer state
   logic       resync;
@@ -253,6 +247,43 @@ module input_band (
     end
   end
 
+  // record events, a cycle after the writer
+  // record_count lags a stripe start by a cycle, which is safe because two stripe starts are a line apart
+  logic       line_counted;
+  logic       stripe_opened;
+  logic       stripe_shut;
+  logic [6:0] opened_base;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_counted <= 1'b0;
+      stripe_opened <= 1'b0;
+      stripe_shut <= 1'b0;
+    end else begin
+      line_counted <= line_complete;
+      stripe_opened <= head_written & begin_stripe;
+      stripe_shut <= stripe_closed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opened_base <= line_pointer;
+  end
+
+  // free line, registered
+  // the line completed in this cycle is counted ahead, and a release shows a cycle late, which only delays the writer
+  logic [6:0] occupancy;
+
+  assign occupancy = line_pointer - tail_pointer;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      line_free <= 1'b1;
+    end else begin
+      line_free <= ~occupancy[6] & ~(line_complete & (occupancy[5:0] == 6'd63));
+    end
+  end
+
   // ring pointers and records
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,15 +300,18 @@ module input_band (
     end else begin
       if (line_complete) begin
         line_pointer <= line_pointer + 7'd1;
+      end
+
+      if (line_counted) begin
         record_lines[record_last] <= record_lines[record_last] + 16'd1;
       end
 
-      if (stripe_closed) begin
+      if (stripe_shut) begin
         record_ended[record_last] <= 1'b1;
       end
 
-      if (head_written & begin_stripe) begin
-        record_base[record_write] <= line_pointer;
+      if (stripe_opened) begin
+        record_base[record_write] <= opened_base;
         record_lines[record_write] <= 16'd0;
         record_ended[record_write] <= 1'b0;
         record_write <= record_write + 2'd1;
@@ -290,8 +324,24 @@ module input_band (
         tail_pointer <= record_base[record_read] + release_line[6:0];
       end
 
-      record_count <= record_count + {2'd0, head_written & begin_stripe} - {2'd0, stripe_done};
+      record_count <= record_count + {2'd0, stripe_opened} - {2'd0, stripe_done};
     end
+  end
+
+  // registered stripe record
+  // stripe_valid is held low in the cycle after stripe_done, because the record registers still show the finished stripe
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stripe_valid <= 1'b0;
+    end else begin
+      stripe_valid <= (record_count != 3'd0) & ~stripe_done;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stripe_base <= record_base[record_read][5:0];
+    stripe_lines <= record_lines[record_read];
+    stripe_ended <= record_ended[record_read];
   end
 
   // events

@@ -77,22 +77,24 @@ module offset_queue (
   logic [11:0] raw_dx;
   logic [11:0] raw_dy;
   logic [1:0]  head_stripe;
+  logic        raw_sos;
+  logic        head_sos_next;
 
   assign present = entry_count != 4'd0;
-  assign {head_stripe, head_sos, raw_dy, raw_dx} = entry[entry_read];
+  assign {head_stripe, raw_sos, raw_dy, raw_dx} = entry[entry_read];
 
   // resynchronization after reset
   logic       resync;
   logic [1:0] stripe_lead;
   logic       offset_behind;
 
-  assign sync_off_valid = resync & present & head_sos;
+  assign sync_off_valid = resync & present & raw_sos;
   assign sync_off_stripe = head_stripe;
   assign stripe_lead = sync_ref_stripe - head_stripe;
 
   // with the stripes two apart the reference side gives way, so exactly one side drops
   assign offset_behind = stripe_lead == 2'd1;
-  assign discard = resync & present & (~head_sos | (sync_ref_valid & offset_behind));
+  assign discard = resync & present & (~raw_sos | (sync_ref_valid & offset_behind));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -102,30 +104,57 @@ module offset_queue (
     end
   end
 
-  assign head_valid = present & ~resync;
+  // registered head entry
+  // head_valid is held low for two cycles after a pop, because the head registers still show the popped entry
+  logic        entry_valid;
+  logic [11:0] entry_dx;
+  logic [11:0] entry_dy;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      entry_valid <= 1'b0;
+      head_valid <= 1'b0;
+    end else begin
+      entry_valid <= present & ~resync & ~pop;
+      head_valid <= entry_valid & ~pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    entry_dx <= raw_dx;
+    entry_dy <= raw_dy;
+    head_sos_next <= raw_sos;
+  end
 
   // global offset and saturation
   logic signed [12:0] sum_dx;
   logic signed [12:0] sum_dy;
+  logic [11:0]        clamped_dx;
+  logic [11:0]        clamped_dy;
   logic               saturated_dx;
   logic               saturated_dy;
 
-  assign sum_dx = $signed({raw_dx[11], raw_dx}) + $signed({global_dx[11], global_dx});
-  assign sum_dy = $signed({raw_dy[11], raw_dy}) + $signed({global_dy[11], global_dy});
+  assign sum_dx = $signed({entry_dx[11], entry_dx}) + $signed({global_dx[11], global_dx});
+  assign sum_dy = $signed({entry_dy[11], entry_dy}) + $signed({global_dy[11], global_dy});
 
   offset_clamp u_clamp_dx (
     .sum(sum_dx),
-    .offset(head_dx),
+    .offset(clamped_dx),
     .saturated(saturated_dx)
   );
 
   offset_clamp u_clamp_dy (
     .sum(sum_dy),
-    .offset(head_dy),
+    .offset(clamped_dy),
     .saturated(saturated_dy)
   );
 
-  assign head_saturated = saturated_dx | saturated_dy;
+  always_ff @(posedge clk) begin
+    head_dx <= clamped_dx;
+    head_dy <= clamped_dy;
+    head_saturated <= saturated_dx | saturated_dy;
+    head_sos <= head_sos_next;
+  end
 
 `ifndef SYNTHESIS
   assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid)

@@ -34,8 +34,8 @@ module output_band (
     STATE_READING
   } buffer_state_t;
 
-  // skid entries cover the four cycles from a read request to its word in the queue
-  localparam int DEPTH = 5;
+  // skid entries cover the five cycles from a read request to its word in the queue
+  localparam int DEPTH = 6;
   localparam int LAST_WORD = kinoite_pkg::OUTPUT_LINE_WORDS - 1;
   localparam int LAST_TILE = kinoite_pkg::TILES_PER_BAND - 1;
 
@@ -155,28 +155,41 @@ module output_band (
   end
 
   // read pipeline
-  logic [2:0] pipe_valid;
-  logic [2:0] pipe_macro [3];
-  logic [3:0] pipe_marks [3];
+  logic [3:0] pipe_valid;
+  logic [1:0] pipe_row [3];
+  logic       pipe_buffer [4];
+  logic [3:0] pipe_marks [4];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pipe_valid <= 3'd0;
+      pipe_valid <= 4'd0;
     end else begin
-      pipe_valid <= {pipe_valid[1:0], issue};
+      pipe_valid <= {pipe_valid[2:0], issue};
     end
   end
 
   always_ff @(posedge clk) begin
-    pipe_macro[0] <= read_macro;
+    pipe_row[0] <= read_line[4:3];
+    pipe_buffer[0] <= read_buffer;
     pipe_marks[0][0] <= (read_word == 6'd0);
     pipe_marks[0][1] <= line_end;
     pipe_marks[0][2] <= band_first[read_buffer] && (read_line == 5'd0) && (read_word == 6'd0);
     pipe_marks[0][3] <= band_last[read_buffer] && band_end;
-    pipe_macro[1] <= pipe_macro[0];
-    pipe_marks[1] <= pipe_marks[0];
-    pipe_macro[2] <= pipe_macro[1];
-    pipe_marks[2] <= pipe_marks[1];
+    for (int stage = 1; stage < 4; stage++) begin
+      pipe_buffer[stage] <= pipe_buffer[stage - 1];
+      pipe_marks[stage] <= pipe_marks[stage - 1];
+    end
+    pipe_row[1] <= pipe_row[0];
+    pipe_row[2] <= pipe_row[1];
+  end
+
+  // band registers, one beside each band's macros, so that the wide mux spans one channel only
+  logic [47:0] band_data [2];
+
+  for (genvar buffer = 0; buffer < 2; buffer++) begin : gen_band_data
+    always_ff @(posedge clk) begin
+      band_data[buffer] <= macro_data[3 * buffer + 32'(pipe_row[2])][47:0];
+    end
   end
 
   // skid queue
@@ -189,8 +202,8 @@ module output_band (
   logic [51:0] entry_data [DEPTH];
   logic [47:0] read_word_data;
 
-  assign read_word_data = macro_data[pipe_macro[2]][47:0];
-  assign push = pipe_valid[2];
+  assign read_word_data = band_data[pipe_buffer[3]];
+  assign push = pipe_valid[3];
   assign advance = !aln_valid || aln_ready;
   assign pop = advance && (fill != 3'd0);
 
@@ -206,7 +219,7 @@ module output_band (
     );
 
     always_ff @(posedge slot_clk) begin
-      entry <= {pipe_marks[2], read_word_data};
+      entry <= {pipe_marks[3], read_word_data};
     end
 
     assign entry_data[slot] = entry;

@@ -30,18 +30,34 @@ module tile_former (
   localparam int LAST_COUNT = STREAM_OFFSET + 1023;
 
   // tile registers
-  logic [5:0]         base;
+  // the line clamps become row limits here, so that a read needs only a row compare and a six-bit add
   logic signed [17:0] first_line;
-  logic [15:0]        last_line;
-  logic signed [5:0]  first_word;
+  logic signed [18:0] row_span;
+  logic [5:0]         base;
+  logic [5:0]         first_ring;
+  logic [5:0]         last_ring;
+  logic               north_edge;
+  logic signed [6:0]  last_row;
   logic               west_edge;
   logic               east_edge;
+  logic signed [5:0]  first_word;
+
+  assign first_line = $signed({2'b00, tile_band, 4'd0}) + $signed({3'b000, tile_band, 3'd0}) - 18'sd4;
+  assign row_span = $signed({3'b000, tile_last_line}) - $signed({first_line[17], first_line});
 
   always_ff @(posedge clk) begin
     if (tile_start) begin
       base <= tile_base;
-      first_line <= $signed({2'b00, tile_band, 4'd0}) + $signed({3'b000, tile_band, 3'd0}) - 18'sd4;
-      last_line <= tile_last_line;
+      first_ring <= tile_base + first_line[5:0];
+      last_ring <= tile_base + tile_last_line[5:0];
+      north_edge <= tile_band == 12'd0;
+      if (row_span < 0) begin
+        last_row <= -7'sd1;
+      end else if (row_span > 19'sd63) begin
+        last_row <= 7'sd63;
+      end else begin
+        last_row <= row_span[6:0];
+      end
       first_word <= $signed({2'b00, tile_column}) + $signed({1'b0, tile_column, 1'b0}) - 6'sd1;
       west_edge <= tile_column == 4'd0;
       east_edge <= tile_column == 4'd8;
@@ -73,23 +89,24 @@ module tile_former (
   end
 
   // reads, five words a line at the start of every 32 counts
-  logic               read_now;
-  logic signed [17:0] line;
-  logic [5:0]         clamped_line;
-  logic signed [6:0]  word;
-  logic [4:0]         clamped_word;
+  logic              read_now;
+  logic [4:0]        row;
+  logic [5:0]        ring_line;
+  logic signed [6:0] word;
+  logic [4:0]        clamped_word;
 
   assign read_now = busy & (count[4:3] == 2'd0) & (~count[2] | (count[1:0] == 2'd0));
-  assign line = first_line + $signed({13'd0, count[9:5]});
+  assign row = count[9:5];
   assign word = $signed({first_word[5], first_word}) + $signed({4'd0, count[2:0]});
 
+  // lines above the band start exist only in band 0, where the first line is 4 lines above line 0
   always_comb begin
-    if (line < 0) begin
-      clamped_line = 6'd0;
-    end else if (line[16:0] > {1'b0, last_line}) begin
-      clamped_line = last_line[5:0];
+    if (north_edge && row < 5'd4) begin
+      ring_line = base;
+    end else if ($signed({2'b00, row}) > last_row) begin
+      ring_line = last_ring;
     end else begin
-      clamped_line = line[5:0];
+      ring_line = first_ring + {1'b0, row};
     end
 
     if (word < 0) begin
@@ -113,7 +130,7 @@ module tile_former (
   end
 
   always_ff @(posedge clk) begin
-    read_line <= base + clamped_line;
+    read_line <= ring_line;
     read_word <= clamped_word;
     read_parity <= count[5];
     read_slot <= count[2:0];
@@ -168,7 +185,6 @@ module tile_former (
   logic [9:0]   position;
   logic [5:0]   index;
   logic [5:0]   clamped_index;
-  logic [319:0] line_bits;
 
   assign streaming = active & (count >= 11'(STREAM_OFFSET));
   assign position = 10'(count - 11'(STREAM_OFFSET));
@@ -208,8 +224,15 @@ module tile_former (
     select_row <= position[9:5];
   end
 
-  assign line_bits = {buffer[select_buffer][4], buffer[select_buffer][3], buffer[select_buffer][2],
-                      buffer[select_buffer][1], buffer[select_buffer][0]};
+  // the buffer choice comes after the byte choice, so that select_buffer drives eight multiplexers, not 320
+  logic [7:0] line_byte [2];
+
+  for (genvar b = 0; b < 2; b++) begin : gen_byte
+    logic [319:0] line_bits;
+
+    assign line_bits = {buffer[b][4], buffer[b][3], buffer[b][2], buffer[b][1], buffer[b][0]};
+    assign line_byte[b] = line_bits[{select_index, 3'd0} +: 8];
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -222,7 +245,7 @@ module tile_former (
   end
 
   always_ff @(posedge clk) begin
-    pix_data <= line_bits[{select_index, 3'd0} +: 8] ^ 8'h80;
+    pix_data <= line_byte[select_buffer] ^ 8'h80;
     pix_row <= select_row;
   end
 

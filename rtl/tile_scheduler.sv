@@ -59,53 +59,55 @@ module tile_scheduler (
   localparam int SINCE_BITS = $clog2(TILE_PERIOD + 1);
   localparam int ROW_BITS = $clog2(ROW_START_DELAY + 1);
 
-  // band position
+  // band position, with the line counts of the band held in registers
   logic [11:0] band;
   logic [3:0]  column;
   logic [16:0] band_line;
+  logic [16:0] band_end;
+  logic [16:0] reach_line;
   logic [16:0] lines;
   logic        lines_ready;
   logic        last_band;
 
-  assign band_line = {1'b0, band, 4'd0} + {2'b00, band, 3'd0};
   assign lines = {1'b0, stripe_lines};
-  assign lines_ready = stripe_valid & (stripe_ended ? (band_line < lines) : (lines >= band_line + 17'd28));
-  assign last_band = stripe_ended & (lines <= band_line + 17'd24);
+  assign lines_ready = stripe_valid & (stripe_ended ? (band_line < lines) : (lines >= reach_line));
+  assign last_band = stripe_ended & (lines <= band_end);
 
   // admission
+  // tile_start, pop, the claim and the descriptor are registered, so they follow the decision by a cycle
   logic [SINCE_BITS-1:0] since;
+  logic                  period_done;
+  logic                  release_pending;
   logic                  next_buffer;
   logic                  band_buffer;
   logic                  buffer_ready;
   logic                  admit;
 
+  assign period_done = since == SINCE_BITS'(TILE_PERIOD);
   assign buffer_ready = (column != 4'd0) | buffer_free[next_buffer];
-  assign admit = enable & lines_ready & head_valid & buffer_ready & (since == SINCE_BITS'(TILE_PERIOD));
-
-  assign pop = admit;
-  assign tile_start = admit;
-  assign tile_base = stripe_base;
-  assign tile_band = band;
-  assign tile_column = column;
-  assign tile_last_line = stripe_ended ? stripe_lines - 16'd1 : band_line[15:0] + 16'd27;
-
-  assign claim_valid = admit & (column == 4'd0);
-  assign claim_buffer = next_buffer;
-  assign claim_lines = last_band ? stripe_lines[4:0] - band_line[4:0] : 5'd24;
-  assign claim_first = band == 12'd0;
-  assign claim_last = last_band;
+  assign admit = enable & lines_ready & head_valid & buffer_ready & period_done & ~release_pending & ~stripe_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      tile_start <= 1'b0;
+      pop <= 1'b0;
+      claim_valid <= 1'b0;
       band <= 12'd0;
+      band_line <= 17'd0;
+      band_end <= 17'd24;
+      reach_line <= 17'd28;
       column <= 4'd0;
       since <= SINCE_BITS'(TILE_PERIOD);
       next_buffer <= 1'b0;
       band_buffer <= 1'b0;
     end else begin
+      tile_start <= admit;
+      pop <= admit;
+      claim_valid <= admit & (column == 4'd0);
+
       if (admit) begin
         since <= SINCE_BITS'(1);
-      end else if (since != SINCE_BITS'(TILE_PERIOD)) begin
+      end else if (!period_done) begin
         since <= since + SINCE_BITS'(1);
       end
 
@@ -115,18 +117,20 @@ module tile_scheduler (
 
       if (admit & (column == 4'd8)) begin
         band <= last_band ? 12'd0 : band + 12'd1;
+        band_line <= last_band ? 17'd0 : band_line + 17'd24;
+        band_end <= last_band ? 17'd24 : band_end + 17'd24;
+        reach_line <= last_band ? 17'd28 : reach_line + 17'd24;
       end
 
-      if (claim_valid) begin
+      if (admit & (column == 4'd0)) begin
         next_buffer <= ~next_buffer;
         band_buffer <= next_buffer;
       end
     end
   end
 
-  // tile offsets and descriptor, held from admission
-  logic       admit_clk;
-  logic [3:0] admitted_column;
+  // tile descriptor, offsets and claim, held from admission
+  logic admit_clk;
 
   clock_gate u_admit_gate (
     .clk(clk),
@@ -136,9 +140,16 @@ module tile_scheduler (
   );
 
   always_ff @(posedge admit_clk) begin
+    tile_base <= stripe_base;
+    tile_band <= band;
+    tile_column <= column;
+    tile_last_line <= stripe_ended ? stripe_lines - 16'd1 : reach_line[15:0] - 16'd1;
     tile_dx <= head_dx;
     tile_dy <= head_dy;
-    admitted_column <= column;
+    claim_buffer <= next_buffer;
+    claim_lines <= last_band ? stripe_lines[4:0] - band_line[4:0] : 5'd24;
+    claim_first <= band == 12'd0;
+    claim_last <= last_band;
   end
 
   // column and row pass starts
@@ -159,7 +170,8 @@ module tile_scheduler (
       end else if (col_start) begin
         col_pending <= 1'b0;
       end
-      col_start <= col_pending & (since == SINCE_BITS'(COLUMN_TIME - 1));
+      // since counts from the admission, which is a cycle ahead of tile_start
+      col_start <= col_pending & (since == SINCE_BITS'(COLUMN_TIME));
 
       if (col_start) begin
         row_pending <= 1'b1;
@@ -176,17 +188,17 @@ module tile_scheduler (
   always_ff @(posedge clk) begin
     if (col_start) begin
       stitch_buffer <= band_buffer;
-      stitch_column <= admitted_column;
+      stitch_column <= tile_column;
     end
   end
 
   assign stitch_load = row_start;
 
   // line release after the last read of a band
-  logic release_pending;
+  // former_busy rises only in the cycle after tile_start, so tile_start itself also holds the release off
   logic release_now;
 
-  assign release_now = release_pending & ~former_busy;
+  assign release_now = release_pending & ~former_busy & ~tile_start;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -269,7 +281,7 @@ module tile_scheduler (
 
   assert property (@(posedge clk) disable iff (!rst_n) tile_start |-> spacing >= TILE_PERIOD)
     else $error("tile_start %0d cycles after the previous one", spacing);
-  assert property (@(posedge clk) disable iff (!rst_n) claim_valid |-> buffer_free[claim_buffer])
+  assert property (@(posedge clk) disable iff (!rst_n) admit && column == 4'd0 |-> buffer_free[next_buffer])
     else $error("claim of a busy band buffer");
   assert property (@(posedge clk) disable iff (!rst_n) admit |-> !release_pending && !col_pending)
     else $error("admission before the previous tile's release or column start");

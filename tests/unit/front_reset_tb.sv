@@ -189,7 +189,7 @@ module front_reset_tb;
       pop = 1'b1;
       @(negedge clk);
       pop = 1'b0;
-      @(negedge clk);
+      repeat (2) @(negedge clk);
     end
     check(!head_valid, {name, ": offsets left over"});
   endtask

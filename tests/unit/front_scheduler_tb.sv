@@ -219,7 +219,7 @@ module front_scheduler_tb;
     hold_off("a free buffer", 50);
     buffer_free = 2'b01;
     wait_start(3, waited);
-    check(waited == 0, "first tile one cycle after its conditions");
+    check(waited == 1, $sformatf("first tile in the cycle after its conditions, waited %0d", waited));
     check(claim_valid == 1'b0, "claim outside the admission cycle");
     start_time = seen_cycle;
 
