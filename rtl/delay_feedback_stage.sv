@@ -20,12 +20,24 @@ module delay_feedback_stage
   logic signed [W-1:0] delay_im [SPAN];
   logic signed [W-1:0] tail_re;
   logic signed [W-1:0] tail_im;
+  logic                swap;
+  logic signed [W:0]   negated_re;
+  logic signed [W:0]   negated_im;
+  logic signed [W:0]   operand_re;
+  logic signed [W:0]   operand_sum_im;
+  logic signed [W:0]   operand_difference_im;
   logic signed [W+1:0] sum_re;
   logic signed [W+1:0] sum_im;
   logic signed [W+1:0] difference_re;
   logic signed [W+1:0] difference_im;
   logic signed [W+1:0] turned_re;
   logic signed [W+1:0] turned_im;
+  logic signed [W+1:0] rounded_sum_re;
+  logic signed [W+1:0] rounded_sum_im;
+  logic signed [W+1:0] rounded_difference_re;
+  logic signed [W+1:0] rounded_difference_im;
+  logic signed [W+1:0] rounded_turned_re;
+  logic signed [W+1:0] rounded_turned_im;
   logic signed [W+1:0] result_sum_re;
   logic signed [W+1:0] result_sum_im;
   logic signed [W+1:0] result_difference_re;
@@ -36,19 +48,24 @@ module delay_feedback_stage
   assign tail_re = delay_re[SPAN-1];
   assign tail_im = delay_im[SPAN-1];
 
-  // butterfly, with -j on the second input folded into the adders
+  // butterfly, with -j on the second input folded into the operand select
+  // The rotate select drives three operand muxes ahead of the adders, and every sum is also formed with
+  // a carry in of 1 in parallel, so that the wide scale select comes after the carry chains.
   always_comb begin
-    if (!ROTATE_DIFFERENCE && rotate) begin
-      sum_re = tail_re + in_im;
-      sum_im = tail_im - in_re;
-      difference_re = tail_re - in_im;
-      difference_im = tail_im + in_re;
-    end else begin
-      sum_re = tail_re + in_re;
-      sum_im = tail_im + in_im;
-      difference_re = tail_re - in_re;
-      difference_im = tail_im - in_im;
-    end
+    swap = !ROTATE_DIFFERENCE && rotate;
+    negated_re = -(W+1)'(in_re);
+    negated_im = -(W+1)'(in_im);
+    operand_re = swap ? (W+1)'(in_im) : (W+1)'(in_re);
+    operand_sum_im = swap ? negated_re : (W+1)'(in_im);
+    operand_difference_im = swap ? (W+1)'(in_re) : negated_im;
+    sum_re = tail_re + operand_re;
+    sum_im = tail_im + operand_sum_im;
+    difference_re = tail_re - operand_re;
+    difference_im = tail_im + operand_difference_im;
+    rounded_sum_re = tail_re + operand_re + 1;
+    rounded_sum_im = tail_im + operand_sum_im + 1;
+    rounded_difference_re = tail_re - operand_re + 1;
+    rounded_difference_im = tail_im + operand_difference_im + 1;
   end
 
   // +j on the difference, with its negation folded into a subtraction
@@ -56,19 +73,23 @@ module delay_feedback_stage
     if (ROTATE_DIFFERENCE && rotate) begin
       turned_re = in_im - tail_im;
       turned_im = difference_re;
+      rounded_turned_re = in_im - tail_im + 1;
+      rounded_turned_im = rounded_difference_re;
     end else begin
       turned_re = difference_re;
       turned_im = difference_im;
+      rounded_turned_re = rounded_difference_re;
+      rounded_turned_im = rounded_difference_im;
     end
   end
 
   // scaling by one half
   always_comb begin
     if (scale) begin
-      result_sum_re = (sum_re + 1) >>> 1;
-      result_sum_im = (sum_im + 1) >>> 1;
-      result_difference_re = (turned_re + 1) >>> 1;
-      result_difference_im = (turned_im + 1) >>> 1;
+      result_sum_re = rounded_sum_re >>> 1;
+      result_sum_im = rounded_sum_im >>> 1;
+      result_difference_re = rounded_turned_re >>> 1;
+      result_difference_im = rounded_turned_im >>> 1;
     end else begin
       result_sum_re = sum_re;
       result_sum_im = sum_im;

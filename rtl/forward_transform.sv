@@ -22,10 +22,10 @@ module forward_transform
 );
 
   localparam int W = TRANSFORM_WIDTH;
-  localparam int LATENCY = 42;
+  localparam int LATENCY = 43;
 
-  // the phase ramp builds its factor from this tap, seven cycles ahead of the sample
-  localparam int EARLY = LATENCY - 7;
+  // the phase ramp builds its factor from this tap, nine cycles ahead of the sample
+  localparam int EARLY = LATENCY - 9;
 
   logic             valid_line [1:LATENCY];
   logic             first_line [1:LATENCY];
@@ -83,15 +83,15 @@ module forward_transform
   end
 
   // positions at the taps
-  frame_counter u_f1_position (.clk(clk), .rst_n(rst_n), .first(first_line[1]), .position(f1_position));
-  frame_counter u_f2_position (.clk(clk), .rst_n(rst_n), .first(first_line[18]), .position(f2_position));
-  frame_counter u_t1_position (.clk(clk), .rst_n(rst_n), .first(first_line[27]), .position(t1_position));
-  frame_counter #(.WIDTH(3)) u_f3_position (.clk(clk), .rst_n(rst_n), .first(first_line[30]), .position(f3_position));
-  frame_counter #(.WIDTH(3)) u_f4_position (.clk(clk), .rst_n(rst_n), .first(first_line[35]), .position(f4_position));
-  frame_counter u_early_position (.clk(clk), .rst_n(rst_n), .first(first_line[EARLY]), .position(early_position));
-  frame_counter #(.WIDTH(3)) u_t2_position (.clk(clk), .rst_n(rst_n), .first(first_line[38]), .position(t2_position));
-  frame_counter #(.WIDTH(1)) u_f5_position (.clk(clk), .rst_n(rst_n), .first(first_line[40]), .position(f5_position));
-  frame_counter u_out_position (.clk(clk), .rst_n(rst_n), .first(first_line[LATENCY]), .position(out_position));
+  frame_counter u_f1_position (.clk(clk), .rst_n(rst_n), .next_first(in_valid && in_first), .position(f1_position));
+  frame_counter u_f2_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[17]), .position(f2_position));
+  frame_counter u_t1_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[25]), .position(t1_position));
+  frame_counter #(.WIDTH(3)) u_f3_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[30]), .position(f3_position));
+  frame_counter #(.WIDTH(3)) u_f4_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[35]), .position(f4_position));
+  frame_counter u_early_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[EARLY-1]), .position(early_position));
+  frame_counter #(.WIDTH(3)) u_t2_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[38]), .position(t2_position));
+  frame_counter #(.WIDTH(1)) u_f5_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[40]), .position(f5_position));
+  frame_counter u_out_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[LATENCY-1]), .position(out_position));
 
   // frame tags
   frame_store #(.WIDTH(5)) u_early_tag (
@@ -99,7 +99,7 @@ module forward_transform
     .rst_n(rst_n),
     .write_first(in_valid && in_first),
     .write_data(in_tag),
-    .read_first(first_line[EARLY]),
+    .next_read_first(first_line[EARLY-1]),
     .read_data(early_tag)
   );
 
@@ -108,7 +108,7 @@ module forward_transform
     .rst_n(rst_n),
     .write_first(in_valid && in_first),
     .write_data(in_tag),
-    .read_first(first_line[LATENCY]),
+    .next_read_first(first_line[LATENCY-1]),
     .read_data(out_tag)
   );
 
@@ -148,6 +148,7 @@ module forward_transform
     .twiddle_im(rom_im)
   );
 
+  // twiddles a cycle ahead of the data, because the multiplier registers their booth digits
   always_ff @(posedge clk) begin
     twiddle_re <= rom_re;
     twiddle_sum <= rom_re + rom_im;
@@ -169,7 +170,7 @@ module forward_transform
   delay_feedback_stage #(.SPAN(4)) u_f3 (
     .clk(clk),
     .second_half(f3_position[2]),
-    .scale(pass_line[30]),
+    .scale(pass_line[31]),
     .rotate(1'b0),
     .in_re(t1_re),
     .in_im(t1_im),
@@ -181,7 +182,7 @@ module forward_transform
   delay_feedback_stage #(.SPAN(2)) u_f4 (
     .clk(clk),
     .second_half(f4_position[1]),
-    .scale(pass_line[35]),
+    .scale(pass_line[36]),
     .rotate(f4_position[2]),
     .in_re(f3_re),
     .in_im(f3_im),

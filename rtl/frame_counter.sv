@@ -3,20 +3,19 @@ module frame_counter #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             first,
+  input  logic             next_first,
   output logic [WIDTH-1:0] position
 );
 
-  logic [WIDTH-1:0] count;
-
   // keeps counting between frames, so that a delay line drains in the order of a following frame
-  assign position = first ? '0 : count;
-
+  // The position is registered from the tap one cycle ahead, to keep the tap's fanout off the butterflies.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      count <= '0;
+      position <= '0;
+    end else if (next_first) begin
+      position <= '0;
     end else begin
-      count <= position + 1'b1;
+      position <= position + 1'b1;
     end
   end
 

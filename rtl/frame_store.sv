@@ -5,16 +5,16 @@ module frame_store #(
   input  logic             rst_n,
   input  logic             write_first,
   input  logic [WIDTH-1:0] write_data,
-  input  logic             read_first,
+  input  logic             next_read_first,
   output logic [WIDTH-1:0] read_data
 );
 
   logic [WIDTH-1:0] slot [2];
-  logic [WIDTH-1:0] hold;
   logic             write_pointer;
   logic             read_pointer;
 
   // two slots serve a reader up to 64 cycles behind, because frames start at least 32 cycles apart
+  // The reader gives its tap one cycle ahead and gets registered data.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pointer <= 1'b0;
@@ -23,7 +23,7 @@ module frame_store #(
       if (write_first) begin
         write_pointer <= !write_pointer;
       end
-      if (read_first) begin
+      if (next_read_first) begin
         read_pointer <= !read_pointer;
       end
     end
@@ -33,11 +33,9 @@ module frame_store #(
     if (write_first) begin
       slot[write_pointer] <= write_data;
     end
-    if (read_first) begin
-      hold <= slot[read_pointer];
+    if (next_read_first) begin
+      read_data <= slot[read_pointer];
     end
   end
-
-  assign read_data = read_first ? slot[read_pointer] : hold;
 
 endmodule

@@ -18,7 +18,7 @@ module inverse_transform
 );
 
   localparam int W = TRANSFORM_WIDTH;
-  localparam int LATENCY = 42;
+  localparam int LATENCY = 43;
 
   logic             valid_line [1:LATENCY];
   logic             first_line [1:LATENCY];
@@ -68,14 +68,14 @@ module inverse_transform
   end
 
   // positions at the taps
-  frame_counter #(.WIDTH(1)) u_i1_position (.clk(clk), .rst_n(rst_n), .first(first_line[1]), .position(i1_position));
-  frame_counter #(.WIDTH(3)) u_u2_position (.clk(clk), .rst_n(rst_n), .first(first_line[3]), .position(u2_position));
-  frame_counter #(.WIDTH(3)) u_i2_position (.clk(clk), .rst_n(rst_n), .first(first_line[5]), .position(i2_position));
-  frame_counter #(.WIDTH(3)) u_i3_position (.clk(clk), .rst_n(rst_n), .first(first_line[8]), .position(i3_position));
-  frame_counter u_u1_position (.clk(clk), .rst_n(rst_n), .first(first_line[13]), .position(u1_position));
-  frame_counter u_i4_position (.clk(clk), .rst_n(rst_n), .first(first_line[16]), .position(i4_position));
-  frame_counter u_i5_position (.clk(clk), .rst_n(rst_n), .first(first_line[25]), .position(i5_position));
-  frame_counter u_out_position (.clk(clk), .rst_n(rst_n), .first(first_line[LATENCY]), .position(out_position));
+  frame_counter #(.WIDTH(1)) u_i1_position (.clk(clk), .rst_n(rst_n), .next_first(in_valid && in_first), .position(i1_position));
+  frame_counter #(.WIDTH(3)) u_u2_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[2]), .position(u2_position));
+  frame_counter #(.WIDTH(3)) u_i2_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[4]), .position(i2_position));
+  frame_counter #(.WIDTH(3)) u_i3_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[7]), .position(i3_position));
+  frame_counter u_u1_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[11]), .position(u1_position));
+  frame_counter u_i4_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[16]), .position(i4_position));
+  frame_counter u_i5_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[25]), .position(i5_position));
+  frame_counter u_out_position (.clk(clk), .rst_n(rst_n), .next_first(first_line[LATENCY-1]), .position(out_position));
 
   // pass and tag of each frame
   frame_store #(.WIDTH(6)) u_out_frame (
@@ -83,7 +83,7 @@ module inverse_transform
     .rst_n(rst_n),
     .write_first(in_valid && in_first),
     .write_data({in_pass, in_tag}),
-    .read_first(first_line[LATENCY]),
+    .next_read_first(first_line[LATENCY-1]),
     .read_data({out_pass, out_tag})
   );
 
@@ -145,6 +145,7 @@ module inverse_transform
     .twiddle_im(rom_im)
   );
 
+  // twiddles a cycle ahead of the data, because the multiplier registers their booth digits
   always_ff @(posedge clk) begin
     twiddle_re <= rom_re;
     twiddle_sum <= rom_re - rom_im;

@@ -12,9 +12,9 @@ package kinoite_pkg;
 
   // schedule, in core cycles
   localparam int FORMER_LATENCY = 12;
-  localparam int COLUMN_START_DELAY = 1065;
-  localparam int ROW_START_DELAY = 635;
+  localparam int COLUMN_START_DELAY = 1066;
+  localparam int ROW_START_DELAY = 638;
   localparam int TILE_PERIOD = 1620;
-  localparam int PATH_LATENCY = 46;
+  localparam int PATH_LATENCY = 47;
 
 endpackage

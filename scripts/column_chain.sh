@@ -2,9 +2,10 @@
 # usage: column_chain.sh [limit]
 limit=${1:-100}
 root=$(cd "$(dirname "$0")/.." && pwd)
-log=$root/build/path/column_chain.log
+build=${UNIT_BUILD:-$root/build/path}
+log=$build/column_chain.log
 
-mkdir -p "$root/build/path"
+mkdir -p "$build"
 "$root/tests/unit/run_path_unit.sh" 15 base > "$log" 2>&1
 status=$?
 

@@ -17,7 +17,7 @@ fi
 
 width=$1
 revision=$2
-build=$root/build/path/unit_w${width}_${revision}
+build=${UNIT_BUILD:-$root/build/path}/unit_w${width}_${revision}
 sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 rtl=$root/rtl
 
@@ -28,7 +28,7 @@ sed "s/localparam int TRANSFORM_WIDTH = [0-9]*;/localparam int TRANSFORM_WIDTH =
   "$rtl/kinoite_pkg.sv" > "$build/kinoite_pkg.sv"
 grep -q "TRANSFORM_WIDTH = $width;" "$build/kinoite_pkg.sv"
 
-verilator --binary --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+verilator --binary -j 4 --timing --assert -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   --top-module transform_path_tb -Mdir "$build/obj" \
   "$build/kinoite_pkg.sv" "$rtl/revision_$revision.sv" \
   "$rtl/clock_gate.sv" "$rtl/sram_512x64.sv" \
