@@ -51,7 +51,7 @@ The floorplan finds the macros by their instance names: ``u_input_band/gen_macro
 Sample streams
 --------------
 
-A frame is 32 samples on consecutive cycles. Frames may follow each other directly or after any gap. Each engine delays every sample by a fixed latency, and the output sample at position *p* of a frame appears exactly that many cycles after the input sample at position *p*, carrying the frame's pass bit and tag. The delay lines shift every cycle, valid or not, so that a frame leaves the engine without a following frame.
+A frame is 32 samples on consecutive cycles, and its first sample carries a first-sample flag. Frames may follow each other directly or after any gap. Each engine delays every sample by a fixed latency, and the output sample at position *p* of a frame appears exactly that many cycles after the input sample at position *p*, carrying the frame's pass bit and tag. The delay lines shift every cycle, valid or not, so that a frame leaves the engine without a following frame.
 
 Schedule constants
 ------------------
@@ -78,7 +78,7 @@ Schedule constants
 Unit interfaces
 ---------------
 
-Signals are named from the unit's side. Pulses are one cycle wide.
+Signals are named from the unit's side. Pulses are one cycle wide. Every unit with a clock gate also has a ``scan_en`` input for the gate's test enable.
 
 ``transform_path``
 ~~~~~~~~~~~~~~~~~~
@@ -163,9 +163,9 @@ Signals are named from the unit's side. Pulses are one cycle wide.
    * - ``stripe_done``
      - in
      - the scheduler has finished reading that stripe; all its lines are released
-   * - ``sync_*``
-     - 
-     - resynchronization with ``offset_queue`` after a reset
+   * - ``sync_ref_valid``, ``sync_ref_stripe[1:0]``, ``sync_off_valid``, ``sync_off_stripe[1:0]``
+     - out, out, in, in
+     - resynchronization with ``offset_queue`` after a reset: each side's held stripe start and its number; both sides decide in the same cycle
    * - ``line_length_error``, ``marker_error``
      - out
      - event pulses for the status flags
@@ -199,7 +199,9 @@ Signals are named from the unit's side. Pulses are one cycle wide.
 ``tile_scheduler``
 ~~~~~~~~~~~~~~~~~~
 
-Connects to the stripe records of ``input_band``, the head of ``offset_queue``, ``tile_start`` of ``tile_former``, ``col_start``, ``tile_dx``, ``tile_dy`` and ``row_start`` of ``transform_path``, the claims of ``output_band`` and the tile descriptor of ``stitcher``. It keeps the sticky status flags and, in the final revision, drives ``gain_load`` and the commit handshake.
+Connects to the stripe records of ``input_band``, the head of ``offset_queue``, ``tile_start`` and ``busy`` of ``tile_former``, ``col_start``, ``tile_dx``, ``tile_dy``, ``row_start`` and ``gain_busy`` of ``transform_path``, the claims of ``output_band`` and the tile descriptor of ``stitcher``. It takes the event pulses ``line_length_error`` and ``marker_error``, keeps the sticky status flags and, in the final revision, drives ``gain_load`` and the commit handshake.
+
+Admission combines registered conditions only. The stripe records, the offset queue's head (with the global offset added and saturated) and the band's line counts are registered ahead of the decision, and ``tile_start``, the pop, the claim and the descriptors follow the decision by one cycle. Because admissions are at least ``TILE_PERIOD`` apart, the lag of these registers never delays a tile that could start.
 
 .. list-table::
    :header-rows: 1

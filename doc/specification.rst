@@ -158,7 +158,7 @@ Schedule
 
 The forward engine runs the row pass of a tile (32 frames of 32 pixels) and writes bins 0 to 16 of each row into transpose bank 1. Once the last row is written, it runs the column pass, 17 frames, one for each stored column, read out of the same bank. The column pass streams through the phase ramp into the inverse engine, which writes transpose bank 2 column by column. When the last column is written, the inverse engine runs its row pass out of bank 2, 32 frames in which bins 17 to 31 are conjugates of stored ones, and hands each row to the stitcher.
 
-The row pass of the next tile starts directly after the column pass of the current one has read bank 1, and the inverse engine works on the row pass of the current tile meanwhile. Each engine is busy for 1,024 + 544 samples and about 50 cycles of turnaround a tile, so the tile period is 1,620 cycles. A band of nine tiles takes 14,580 cycles for 4,800 output pixels, 1,750 cycles for each 576 pixels, against the limit of 2,200.
+The row pass of the next tile starts directly after the column pass of the current one has read bank 1, and the inverse engine works on the row pass of the current tile meanwhile. Each engine is busy for 1,024 + 544 samples and about 50 cycles of turnaround a tile. The shortest period at which no two streams meet at an engine input is 1,615 cycles, and the tile period is set at 1,620. A band of nine tiles takes 14,580 cycles for 4,800 output pixels, 1,750 cycles for each 576 pixels, against the limit of 2,200.
 
 The engines run freely and carry a valid bit and a pass tag with each sample. Once a tile is admitted nothing can stall it, so the scheduler admits a tile only when all of the following hold:
 
@@ -180,20 +180,20 @@ The column chain, from the bank 1 read to the bank 2 write, is limited to 100 cy
      - cycles
    * - bank 1 read: request, pin registers, SRAM, capture register at the pins
      - 3
-   * - forward engine: 31 in delay lines, up to 13 register stages
-     - 44
+   * - forward engine: 31 in delay lines, 12 register stages
+     - 43
    * - phase ramp: complex multiply and rounding
      - 4
    * - inverse engine
-     - 44
+     - 43
    * - bank 2 write: bus register, pin registers, SRAM
      - 3
-   * - budget
-     - 98
+   * - total
+     - 96
 
 The chain is counted from the cycle in which the bank 1 read request of a column's first word is presented to the clock edge on which the bank 2 macro writes that column's first sample. ``scripts/column_chain.sh`` measures it in a simulation of the transform path and fails above 100 cycles.
 
-A stage at the slow corner leaves about 6.9 ns of logic once clock-to-output, setup, uncertainty and derate are taken off 8.333 ns. A 16x16 multiplier with its add and rounding does not fit in that, so each transform multiplier has two register stages. The factor of the phase ramp, the radial index and the gain are computed ahead of the data from the bin counters, so the blur gain adds no cycle to the chain.
+A stage at the slow corner leaves about 6.9 ns of logic once clock-to-output, setup, uncertainty and derate are taken off 8.333 ns. A 16x16 multiplier with its add and rounding does not fit in that, so each transform multiplier registers its Booth digits with the data, reduces the partial products to carry-save form in the next stage, and adds in two more. Its products therefore span two register stages, and a complex product takes four cycles with three multipliers. The factor of the phase ramp, the radial index and the gain are computed ahead of the data from the bin counters, so the blur gain adds no cycle to the chain.
 
 Memories
 --------

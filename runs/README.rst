@@ -1,0 +1,70 @@
+Runs
+====
+
+Each run that decided something has a record in this folder. Slack is in ns at the slow corner with ideal clocks and parasitics estimated from placement, unless the stage says otherwise. Area is the synthesized standard-cell area. Overflow and DRC counts stand empty until a run reaches routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - design
+     - stage reached
+     - setup WNS
+     - setup TNS
+     - hold WNS
+     - overflow
+     - DRC
+     - cell area (um²)
+   * - S1
+     - f697a30
+     - kinoite_rsmp, W = 14 to 16
+     - synthesis
+     -
+     -
+     -
+     -
+     -
+     - 703,147 to 756,237
+   * - P1
+     - around 4e1a1d9
+     - kinoite_rsmp, W = 15
+     - placement
+     - -4.458
+     - -958
+     - -0.570
+     -
+     -
+     - 806,005
+   * - P2
+     - 431f9f9
+     - kinoite_rsmp
+     - placement, with setup repair
+     - -1.864
+     - -2.24
+     - -0.466
+     -
+     -
+     - 703,147
+   * - P3
+     - 19f0625
+     - kinoite_rsmp
+     - placement
+     - -0.036
+     - -0.036
+     - -0.479
+     -
+     -
+     - 777,314
+   * - P3
+     - 19f0625
+     - kinoite_rsmp_blur
+     - placement
+     - +0.023
+     - 0
+     - -0.481
+     -
+     -
+     - 832,688
+
+``layout_place.png`` is the base revision of run P3 after placement: macros in grey, the keep-out outlined in red.
