@@ -29,6 +29,7 @@ endef
 include flow/synth.mk
 include flow/pnr.mk
 include model/model.mk
+include flow/checks.mk
 
 .PHONY: ci
 ci:

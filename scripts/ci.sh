@@ -51,6 +51,8 @@ for design in kinoite_rsmp kinoite_rsmp_blur; do
 done
 
 step column_chain scripts/column_chain.sh
+step scan_shift scripts/scan_shift.sh build/kinoite_rsmp
+step xcheck scripts/xcheck.sh build/kinoite_rsmp/4_place.odb
 
 passed=$(grep -l passed $out/*.status | wc -l)
 failed=$(grep -l failed $out/*.status | wc -l)
