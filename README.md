@@ -31,6 +31,7 @@ Closed in this state:
 - Specification, interface and review table in `doc/`, and a bit-accurate model in `model/` that writes the testbench cases.
 - Full RTL of both revisions; the testbench passes all runs of both (`signoff run ... --only lock,design,bench`), with line and branch coverage and mutants within their bars.
 - Synthesis, floorplan, power grid, scan replacement and stitching, and placement, driven by make, for both revisions.
+- A shift through all 24 scan chains of the placed netlist (`scripts/scan_shift.sh`) and a four-state reset check of it in Icarus (`scripts/xcheck.sh`), both passing.
 
 Open:
 
@@ -45,7 +46,7 @@ The design is one flat level, so the flat timing of a hierarchy does not apply.
 
 Tools, all expected on the machine: the `signoff` command (the project's sign-off; `signoff help` explains it), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with NumPy, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci` (CI runs it through `.ci/run`). It checks the model against the committed cases, runs sign-off's lock, design, bench, coverage and mutant checks for both revisions, runs the flow through placement for both, the floorplan check, the timing report, sign-off's early checks on each placed database, and the column-chain simulation.
+The test command is `make ci` (CI runs it through `.ci/run`). It checks the model against the committed cases, runs sign-off's lock, design, bench, coverage and mutant checks for both revisions, runs the flow through placement for both, the floorplan check, the timing report, sign-off's early checks on each placed database, the column-chain simulation, the scan shift and the four-state reset check. It takes about 17 minutes on 15 cores.
 
 | command | does |
 |---|---|
@@ -56,6 +57,7 @@ The test command is `make ci` (CI runs it through `.ci/run`). It checks the mode
 | `signoff run signoff/kinoite_rsmp.toml --only lock,design,bench` | sign-off's function checks |
 | `scripts/column_chain.sh` | column-chain latency |
 | `scripts/scan_shift.sh build/kinoite_rsmp` | shift through every scan chain of the placed netlist |
+| `make xcheck DESIGN=...` | four-state reset check of the placed netlist |
 
 `DESIGN` is `kinoite_rsmp` (base, `design.json`) or `kinoite_rsmp_blur` (final revision, `designs/kinoite_rsmp_blur.json`); the final revision takes the base outline. `THREADS` sets the tool threads (8 by default; every recorded run used 8). The build folder `build/` is not part of the repository.
 
