@@ -87,3 +87,28 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by placement after synthesis; the RTL ties the chain outputs low"
+
+# asynchronous resets, each into its own synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.q_reg", "u_core_reset_sync.stage_reg"]
+modes = ["func"]
+reason = "core reset, asserted asynchronously and released through a two-stage synchronizer on clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["ctrl_rst_n"]
+to = ["u_ctrl_reset_sync.q_reg", "u_ctrl_reset_sync.stage_reg"]
+modes = ["func"]
+reason = "control reset, asserted asynchronously and released through a two-stage synchronizer on ctrl_clk"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_rdata[29]", "s_axi_rdata[31]"]
+reason = "no register has these bits, so they read 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "registers are word-aligned, so address bits 1:0 are ignored, and no register has these data bits"

@@ -1,0 +1,18 @@
+L1: sign-off's logic checks on the placed database
+==================================================
+
+Sign-off's ``structure`` and ``crossings`` read the final database, which does not exist yet. They were run on the placed databases of run P3 (commit 3213ccc's configuration, with ``files.odb`` pointed at ``build/DESIGN/4_place.odb`` in a scratch copy of the configuration), and ``size`` on the synthesized netlist.
+
+The first run failed on three points, all of them entries that the configuration lacked::
+
+    fail constant_output: 5 constant outputs not listed: s_axi_rdata[12], s_axi_rdata[13], s_axi_rdata[15], s_axi_rdata[29], s_axi_rdata[31]
+    fail unread_input: 12 unread inputs not listed: s_axi_araddr[0], s_axi_araddr[1], s_axi_awaddr[0], s_axi_awaddr[1], s_axi_wdata[12] and 7 more
+    fail unlisted/func: 4 crossings with no [[crossing]] entry: ctrl_rst_n (asynchronous) to u_ctrl_reset_sync.stage_reg, rst_n (asynchronous) to u_core_reset_sync.stage_reg
+
+The read-data bits are those that no register has, the address bits are the ignored byte offset, and the data bits are those that no register stores. The resets reach only their synchronizers. With ``[[allow]]`` entries and a ``reset`` crossing for each, giving those reasons, both revisions pass::
+
+    PASS  size         2 of 2 items passed      synth_cells=52336
+    PASS  structure    7 of 7 items passed
+    PASS  crossings    4 of 4 items passed
+
+The crossing check leaves the transfers between ``core_clk`` and ``ctrl_clk`` to timing, since the constraints time the two clocks together, and did not search the shift mode.
