@@ -16,3 +16,7 @@ The read-data bits are those that no register has, the address bits are the igno
     PASS  crossings    4 of 4 items passed
 
 The crossing check leaves the transfers between ``core_clk`` and ``ctrl_clk`` to timing, since the constraints time the two clocks together, and did not search the shift mode.
+
+Sign-off's ``gatesim`` ran the same way: every bench run of the base revision on the synthesized netlist and on the placed netlist (scan stitched, ``scan_en`` held at 0), from random starts and from all ones::
+
+    PASS  gatesim      16 of 16 items passed, 84 s
