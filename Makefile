@@ -30,6 +30,7 @@ include flow/synth.mk
 include flow/pnr.mk
 include model/model.mk
 include flow/checks.mk
+include flow/route.mk
 
 .PHONY: ci
 ci:

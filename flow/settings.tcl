@@ -27,3 +27,29 @@ set scan_chains_ctrl_clk 2
 
 # placement
 set place_density 0.72
+
+# clock tree and timing repair
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set cts_root_buffer sg13g2_buf_16
+set cts_cluster_size 8
+set cts_cluster_diameter 50
+set cts_buffer_distance 100
+set sram_clock_lead 1.1
+set sram_clock_buffer sg13g2_buf_16
+set ctrl_delay_cell sg13g2_buf_2
+set hold_margin 0.05
+
+# global routing and antennas
+set groute_adjustment_metal2 0.65
+set groute_adjustment_metal3 0.5
+set groute_adjustment_upper 0.15
+set groute_congestion_iterations 30
+set antenna_diode sg13g2_antennanp
+
+# detailed routing and fill
+set droute_end_iteration 64
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# layout stream
+# some of the SRAM's bit-cell kit cells are empty in its GDS
+set gds_allow_empty {RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)}

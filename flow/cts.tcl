@@ -1,0 +1,151 @@
+source [file dirname [info script]]/common.tcl
+load_checkpoint $::env(BUILD)/4_place.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+estimate_parasitics -placement
+
+# sram clock pins off the tree
+# The tree builder would give the SRAMs a macro tree of their own at the registers' insertion. They are
+# hung on the register tree after it is built, at a point that gives them their lead.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set sram_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    set iterm [$inst findITerm A_CLK]
+    lappend sram_clock_pins $iterm
+    $iterm disconnect
+  }
+}
+
+# clock tree
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
+  -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
+  -sink_clustering_max_diameter $cts_cluster_diameter -distance_between_buffers $cts_buffer_distance \
+  -apply_ndr none -repair_clock_nets
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc late_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc mean_latency {pins} {
+  set sum 0.0
+  foreach pin $pins { set sum [expr {$sum + [late_arrival $pin]}] }
+  return [expr {$sum / [llength $pins]}]
+}
+
+# sram clock lead
+set core_registers [all_registers -clock core_clk -clock_pins]
+set sram_target [expr {[mean_latency $core_registers] - $sram_clock_lead}]
+set taps {}
+set tap_loads {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] ||
+      [llength [$net getITerms]] > $cts_cluster_size} continue
+  set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
+  if {[get_name [get_property $pin clocks]] eq "core_clk"} {
+    lappend taps $net $pin [$driver getBBox]
+    dict set tap_loads [$net getName] [expr {[llength [$net getITerms]] - 1}]
+  }
+}
+# Each SRAM takes the nearest tap that gives it the lead, and every 1 ns of lead beyond that counts as
+# 400 um of clock wire. A buffer at the tap drives the long wire to the SRAM, so that the load does not
+# delay the registers below the tap.
+set feeds 0
+foreach iterm $sram_clock_pins {
+  set inst [$iterm getInst]
+  set pin_box [$iterm getBBox]
+  set best {}
+  set best_cost 1e30
+  foreach {net pin box} $taps {
+    set arrival [late_arrival $pin]
+    if {$arrival > $sram_target || [dict get $tap_loads [$net getName]] >= $cts_cluster_size} continue
+    set distance [expr {(abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])) / double($dbu)}]
+    set cost [expr {$distance + 400.0 * ($sram_target - $arrival)}]
+    if {$cost < $best_cost} {
+      set best_cost $cost
+      set best $net
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 40 "no clock tap ahead of [$inst getName]"
+  }
+  set driver_box [[$best getFirstOutput] getBBox]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$feeds]
+  $buffer setLocation [$driver_box xMin] [$driver_box yMin]
+  $buffer setPlacementStatus PLACED
+  set feed [odb::dbNet_create $block sram_clock_$feeds]
+  $feed setSigType CLOCK
+  [$buffer findITerm A] connect $best
+  [$buffer findITerm X] connect $feed
+  $iterm connect $feed
+  dict incr tap_loads [$best getName]
+  incr feeds
+  puts "[$inst getName] A_CLK from [$best getName]"
+}
+estimate_parasitics -placement
+repair_clock_nets
+estimate_parasitics -placement
+
+# control tree insertion
+# The control tree is delayed at its root to the core tree's mean insertion at the registers that
+# exchange data with it, so the transfers between the two clocks keep their full cycle.
+set ctrl_registers [all_registers -clock ctrl_clk -cells]
+set exchange {}
+foreach cell [concat [get_fanout -from [get_pins -of_objects $ctrl_registers -filter "direction == output"] \
+    -endpoints_only -only_cells] [get_fanin -to [get_pins -of_objects $ctrl_registers -filter "direction == input"] \
+    -startpoints_only -only_cells]] {
+  foreach pin [get_pins -quiet -of_objects $cell -filter "direction == input"] {
+    if {[lsearch -exact $core_registers $pin] >= 0} { lappend exchange $pin }
+  }
+}
+set exchange [lsort -unique $exchange]
+set ctrl_pins [all_registers -clock ctrl_clk -clock_pins]
+set ctrl_target [mean_latency $exchange]
+puts "[llength $exchange] core registers exchange with ctrl_clk, mean insertion [format %.3f $ctrl_target]"
+set stage 0
+set latency [mean_latency $ctrl_pins]
+set step 0.0
+while {$latency + $step / 2 < $ctrl_target && $stage < 40} {
+  insert_buffer -net ctrl_clk -buffer_cell $ctrl_delay_cell -buffer_name ctrl_clk_delay_$stage \
+    -net_name ctrl_clk_delay_$stage
+  incr stage
+  estimate_parasitics -placement
+  set step [expr {[mean_latency $ctrl_pins] - $latency}]
+  set latency [expr {$latency + $step}]
+}
+puts "ctrl_clk delayed by $stage stages, mean insertion [format %.3f [mean_latency $ctrl_pins]]"
+
+# constraints after the tree
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+report_clock_skew -scenes slow
+report_clock_skew -scenes fast
+
+# timing repair at both corners
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 5
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# legalisation
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+# tree timing
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+}
+report_tns -digits 3
+
+write_checkpoint $::env(BUILD)/5_cts.odb

@@ -1,0 +1,28 @@
+# clock tree, routing and final layout
+
+$(BUILD)/5_cts.odb: $(BUILD)/4_place.odb $(call stamp,cts,flow/cts.tcl $(PNR_COMMON) $(SDC))
+	$(call openroad_stage,flow/cts.tcl,$(BUILD)/5_cts.log)
+
+$(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(call stamp,groute,flow/groute.tcl $(PNR_COMMON) $(SDC))
+	$(call openroad_stage,flow/groute.tcl,$(BUILD)/6_groute.log)
+
+$(BUILD)/7_route.odb: $(BUILD)/6_groute.odb $(call stamp,route,flow/route.tcl $(PNR_COMMON) $(SDC))
+	$(call openroad_stage,flow/route.tcl,$(BUILD)/7_route.log)
+
+$(BUILD)/8_final.gds: $(BUILD)/7_route.odb $(call stamp,final,flow/final.tcl $(PNR_COMMON))
+	$(call openroad_stage,flow/final.tcl,$(BUILD)/8_final.log)
+
+$(BUILD)/8_final.odb: $(BUILD)/8_final.gds
+
+.PHONY: cts groute route final clock_report cts_sta groute_sta route_sta
+cts: $(BUILD)/5_cts.odb
+groute: $(BUILD)/6_groute.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.gds
+
+# insertion and skew by clock, and for the port registers
+clock_report: $(BUILD)/5_cts.odb
+	CLOCK_INPUT=$< $(OPENROAD) -no_init -no_splash -exit scripts/clock_report.tcl </dev/null
+
+cts_sta groute_sta route_sta: %_sta:
+	STA_INPUT=$(firstword $(wildcard $(BUILD)/*_$*.odb)) $(OPENROAD) -no_init -no_splash -exit flow/sta_report.tcl </dev/null

@@ -1,0 +1,38 @@
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+load_checkpoint $::env(BUILD)/6_groute.odb
+
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# detailed route
+# The router reads the guides that global routing left in the database.
+detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
+  -output_drc $::env(BUILD)/7_route_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+
+# fill
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
+# routed checks
+check_antennas -report_file $::env(BUILD)/7_route_antenna.rpt
+set drc_count 0
+if {[file exists $::env(BUILD)/7_route_drc.rpt]} {
+  set report [open $::env(BUILD)/7_route_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "detailed route: $drc_count violations"
+
+write_checkpoint $::env(BUILD)/7_route.odb
+
+# routed timing
+# The database is written first, because extraction drops the router's patches.
+define_process_corner -ext_model_index 0 $::platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+}
+report_tns -digits 3
