@@ -20,3 +20,8 @@ The crossing check leaves the transfers between ``core_clk`` and ``ctrl_clk`` to
 Sign-off's ``gatesim`` ran the same way: every bench run of the base revision on the synthesized netlist and on the placed netlist (scan stitched, ``scan_en`` held at 0), from random starts and from all ones::
 
     PASS  gatesim      16 of 16 items passed, 84 s
+
+Sign-off's ``equiv`` compared the placed netlist with the synthesized one, register by register, with the scan inputs held at 0::
+
+    PASS  equiv        6 of 6 items passed, 16 s
+            note: compared only with scan_en = 0, test_mode = 0
