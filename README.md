@@ -32,12 +32,13 @@ Closed in this state:
 - Full RTL of both revisions; the testbench passes all runs of both (`signoff run ... --only lock,design,bench`), with line and branch coverage and mutants within their bars.
 - Synthesis, floorplan, power grid, scan replacement and stitching, and placement, driven by make, for both revisions.
 - A shift through all 24 scan chains of the placed netlist (`scripts/scan_shift.sh`) and a four-state reset check of it in Icarus (`scripts/xcheck.sh`), both passing.
+- Sign-off's size, structure, crossing, gate-simulation and equivalence checks pass on the placed database of the base revision, run from a scratch copy of the configuration because the final database does not exist yet (run L1).
 
 Open:
 
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate (42,564 logic cells at 14 bits against 31,000, after the register stages that timing needed), so the outline is larger than the plan's 2140 x 1427 um.
-- Clock tree, hold repair, routing, parasitic extraction, power, IR drop, DRC and LVS have not been run, so none of sign-off's layout, timing or deck checks has a result yet.
+- The clock tree stage runs (core insertion 2.84 ns mean, skew 0.84 ns at the slow corner, hold met after repair), but the first global route overflows (17,190), because the placer spreads the band buffers' buses over channels that only the spine joins (run R1). Routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet.
 - The spine of the final revision is above the plan's 60% (see run P3).
 
 The design is one flat level, so the flat timing of a hierarchy does not apply.
