@@ -67,6 +67,6 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      - 832,688
 
-Runs R1 (clock tree, global route with 17,190 overflows) and R2 (channel fences, 77,405 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
+Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
 ``layout_place.png`` is the base revision of run P3 after placement: macros in grey, the keep-out outlined in red.

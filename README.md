@@ -40,6 +40,8 @@ Open:
 - Every width exceeds the cell estimate (42,564 logic cells at 14 bits against 31,000, after the register stages that timing needed), so the outline is larger than the plan's 2140 x 1427 um.
 - The clock tree stage runs (core insertion 2.84 ns mean, skew 0.84 ns at the slow corner, hold met after repair), but the first global route overflows (17,190), because the placer spreads the band buffers' buses over channels that only the spine joins (run R1). Routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet.
 - The spine of the final revision is above the plan's 60% (see run P3).
+- Synthesis merges the identical pin registers of macros that share a bus, so one set of registers drives macros in two channels. Keeping them apart costs 628 flops and did not reduce the global-route overflow by itself (run R3).
+- Sign-off's RTL-to-netlist check fails on 1,318 registers without a partner; the cause is open (run L1).
 
 The design is one flat level, so the flat timing of a hierarchy does not apply.
 
