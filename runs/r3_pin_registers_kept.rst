@@ -26,3 +26,14 @@ Run R2 found that synthesis merges the identical pin registers of macros that sh
      - 4,957,970
 
 Keeping the registers apart does not help on its own: the placer still spreads each channel's logic over the west end of the array, and the overflow stays at about 17,000 while the total usage is only 42% of the tracks. The largest share is on Metal4, which is blocked over the macros and so exists only in the spine and the channels. The synthesis script was left unchanged. The next runs are to look at the congestion map by region and at the layer adjustments of global routing, which remove 65% of Metal2 and 50% of Metal3 here, before the placement guidance is tried again.
+
+A second probe took R1's clock-tree database (merged registers) through global routing alone with the layer adjustments lowered to 0.3 on Metal2 and Metal3 and 0.1 above::
+
+    Layer      Resource   Demand   Usage   Max H / Max V / Total Overflow
+    Metal2       279591   127974   45.77%      1 / 2 / 3202
+    Metal3       330695   184527   55.80%      4 / 1 / 1365
+    Metal4       367944    58906   16.01%      1 / 3 / 5642
+    Metal5       494864   113532   22.94%      2 / 1 / 1353
+    Total       1473094   484939   32.92%      8 / 7 / 11562
+
+The overflow fell to 11,562 but stayed, and Metal4 still carries half of it at 16% of its tracks, with at most 3 over on any edge: the misses are many small excesses in a few areas rather than a layer that is full. The congestion report of that probe, by area, is the first thing to read in the next run.
