@@ -37,3 +37,5 @@ A second probe took R1's clock-tree database (merged registers) through global r
     Total       1473094   484939   32.92%      8 / 7 / 11562
 
 The overflow fell to 11,562 but stayed, and Metal4 still carries half of it at 16% of its tracks, with at most 3 over on any edge: the misses are many small excesses in a few areas rather than a layer that is full. The congestion report of that probe, by area, is the first thing to read in the next run.
+
+The report's first entries are edges of zero capacity that carry one or two nets, at places inside macro rows (for example 1267.2, 936.0 um in row 4, and 1137.6, 367.2 um in row 2) and at the array's east end (1562.4, 835.2 um), with clock and data nets alike. Whether cells, pins or route guides sit in slivers inside the array is to be checked before any other change.
