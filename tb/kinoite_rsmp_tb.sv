@@ -736,7 +736,7 @@ module kinoite_rsmp_tb;
       fail($sformatf("register %h reads %h, expected %h (mask %h)", address, data, expected, mask));
   endtask
 
-  // register helpers
+  // register access
   int revision = 0;
   logic enable_bit = 1'b0;
   logic [31:0] global_written = '0;
