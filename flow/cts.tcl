@@ -19,6 +19,21 @@ foreach inst [$block getInsts] {
   }
 }
 
+# region roots
+# The core clock gets one root buffer for each channel and one for the spine, so that no branch of the
+# tree has to cross a macro row. Each region's insertion is matched to the latest after the tree.
+source [file dirname [info script]]/channel_nets.tcl
+estimate_parasitics -placement
+set root_net [[$block findBTerm clk] getNet]
+set region_roots [split_crossing_nets [list $root_net] $region_clock_buffer clock_region clock_root]
+set gated_nets {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    lappend gated_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+split_crossing_nets $gated_nets $region_clock_buffer clock_gated clock
+
 # clock tree
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer \
   -sink_clustering_enable -sink_clustering_size $cts_cluster_size \
@@ -37,14 +52,70 @@ proc mean_latency {pins} {
   return [expr {$sum / [llength $pins]}]
 }
 
+# clock nets between channels
+# should the tree still join two channels, the branch is cut at the channel mouth like a signal net
+split_crossing_nets [clock_network_nets] [lindex $cts_buffers end] clock_crossing clock
+estimate_parasitics -placement
+
+# registers below a clock net, through buffers and clock gates
+proc register_clock_pins {net} {
+  set pins {}
+  set front [list $net]
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^sg13g2_(buf|inv|slgcp|lgcp|dlygate)} [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend front [$output getNet]
+          }
+        }
+      } else {
+        lappend pins [get_pins "[$inst getName]/[[$iterm getMTerm] getName]"]
+      }
+    }
+  }
+  return $pins
+}
+
+# region insertion
+set region_pins {}
+set latest 0.0
+foreach root $region_roots {
+  lassign $root buffer net region
+  set pins [register_clock_pins [$block findNet $net]]
+  dict set region_pins $net $pins
+  set latest [expr {max($latest, [mean_latency $pins])}]
+}
+foreach root $region_roots {
+  lassign $root buffer net region
+  set pins [dict get $region_pins $net]
+  set latency [mean_latency $pins]
+  set step 0.0
+  set stage 0
+  while {$latency + $step / 2 < $latest && $stage < 30} {
+    insert_buffer -net [get_nets $net] -buffer_cell $region_delay_cell -buffer_name ${net}_delay_$stage \
+      -net_name ${net}_delay_$stage
+    incr stage
+    estimate_parasitics -placement
+    set step [expr {[mean_latency $pins] - $latency}]
+    set latency [expr {$latency + $step}]
+  }
+  puts "region $region: [llength $pins] registers, $stage delay stages, mean insertion [format %.3f $latency]"
+}
+
 # sram clock lead
 set core_registers [all_registers -clock core_clk -clock_pins]
 set sram_target [expr {[mean_latency $core_registers] - $sram_clock_lead}]
 set taps {}
 set tap_loads {}
-foreach net [$block getNets] {
+# taps are buffered nets of the ungated core tree
+foreach net [clock_network_nets {buf|dlygate}] {
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]] ||
+  if {$driver eq "NULL" || ![string match sg13g2_buf* [[[$driver getInst] getMaster] getName]] ||
       [llength [$net getITerms]] > $cts_cluster_size} continue
   set pin [get_pins "[[$driver getInst] getName]/[[$driver getMTerm] getName]"]
   if {[get_name [get_property $pin clocks]] eq "core_clk"} {
@@ -55,6 +126,7 @@ foreach net [$block getNets] {
 # Each SRAM takes the nearest tap that gives it the lead, and every 1 ns of lead beyond that counts as
 # 400 um of clock wire. A buffer at the tap drives the long wire to the SRAM, so that the load does not
 # delay the registers below the tap.
+set regions [channel_regions]
 set feeds 0
 foreach iterm $sram_clock_pins {
   set inst [$iterm getInst]
@@ -64,6 +136,8 @@ foreach iterm $sram_clock_pins {
   foreach {net pin box} $taps {
     set arrival [late_arrival $pin]
     if {$arrival > $sram_target || [dict get $tap_loads [$net getName]] >= $cts_cluster_size} continue
+    # a tap in another channel would join two channels
+    if {[channel_of [$box xCenter] [$box yCenter] $regions] ni [list spine [pin_channel $iterm $regions]]} continue
     set distance [expr {(abs([$box xCenter] - [$pin_box xCenter]) + abs([$box yCenter] - [$pin_box yCenter])) / double($dbu)}]
     set cost [expr {$distance + 400.0 * ($sram_target - $arrival)}]
     if {$cost < $best_cost} {
@@ -130,8 +204,15 @@ report_clock_skew -scenes fast
 # timing repair at both corners
 detailed_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0.05 -max_passes 5
+repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 20
+
+# nets between channels, after hold repair
+separate_channels $channel_buffer channel_buffer_cts
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 2 -skip_buffer_removal
+separate_channels $channel_buffer channel_buffer_cts
+report_crossing_nets [clock_network_nets]
 
 # legalisation
 detailed_placement

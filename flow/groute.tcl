@@ -2,7 +2,11 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 load_checkpoint $::env(BUILD)/5_cts.odb
 
-set_routing_layers -signal $min_routing_layer-$max_routing_layer
+# The global router blocks the top layer of its range over a macro that blocks the layer below, so with
+# Metal5 on top it would give Metal5 no capacity over the array. TopMetal1 joins the range with no
+# capacity, which leaves Metal5 open over the macros; detailed routing stops at Metal5.
+set_routing_layers -signal $min_routing_layer-$supply_pin_layer
+set_global_routing_layer_adjustment $supply_pin_layer 1.0
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # global route
@@ -23,8 +27,10 @@ foreach corner {slow fast} {
 # timing repair
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin 0.0 -max_passes 5
+repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+source [file dirname [info script]]/channel_nets.tcl
+separate_channels $channel_buffer channel_buffer_groute
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/6_groute_congestion_repair.rpt
 
@@ -41,5 +47,18 @@ foreach corner {slow fast} {
   report_checks -path_delay min -scenes $corner -format slack_only -digits 3
 }
 report_tns -digits 3
+
+# signals stay below the supply layer
+set high_guides 0
+foreach net [[ord::get_db_block] getNets] {
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq $supply_pin_layer} {
+      incr high_guides
+    }
+  }
+}
+if {$high_guides > 0} {
+  utl::error FLW 52 "$high_guides route guides on $supply_pin_layer"
+}
 
 write_checkpoint $::env(BUILD)/6_groute.odb

@@ -17,8 +17,14 @@ repair_design
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 
+# nets between channels
+source [file dirname [info script]]/channel_nets.tcl
+separate_channels $channel_buffer channel_buffer
+
 # setup repair on placement parasitics, before the tree; hold waits for the tree
-repair_timing -setup -setup_margin 0.05 -max_passes 5
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0.05 -max_passes 5 -skip_buffer_removal
+separate_channels $channel_buffer channel_buffer
 
 # legalisation
 detailed_placement

@@ -7,7 +7,7 @@ LIMITS ?= signoff/$(DESIGN).limits.toml
 # the frozen outline is recorded in flow/outline.tcl; until then it is derived from the base netlist
 OUTLINE ?= $(firstword $(wildcard flow/outline.tcl) $(BASE_BUILD)/outline.tcl)
 OPENROAD ?= openroad
-PNR_COMMON := flow/common.tcl flow/settings.tcl
+PNR_COMMON := flow/common.tcl flow/settings.tcl flow/channel_nets.tcl
 PNR_ENV := BUILD=$(BUILD) NETLIST=$(NETLIST) SDC=$(SDC) OUTLINE=$(OUTLINE)
 
 # $(call openroad_stage,SCRIPT,LOG) runs one stage, keeps its log and prints its run time
@@ -31,7 +31,7 @@ endif
 outline: $(OUTLINE)
 	@cat $(OUTLINE)
 
-$(BUILD)/2_floorplan.odb: $(NETLIST) $(OUTLINE) $(call stamp,floorplan,flow/floorplan.tcl $(PNR_COMMON) $(SDC))
+$(BUILD)/2_floorplan.odb: $(NETLIST) $(call stamp,floorplan,flow/floorplan.tcl $(PNR_COMMON) $(SDC) $(OUTLINE)) | $(OUTLINE)
 	$(call openroad_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(call stamp,pdn,flow/pdn.tcl $(PNR_COMMON))

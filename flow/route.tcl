@@ -4,15 +4,16 @@ load_checkpoint $::env(BUILD)/6_groute.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 
+# fill
+# Fill goes in before detailed routing, so that the router sees it.
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+
 # detailed route
 # The router reads the guides that global routing left in the database.
 detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
   -output_drc $::env(BUILD)/7_route_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
-
-# fill
-filler_placement $fill_cells
-global_connect
-check_placement -verbose
 
 # routed checks
 check_antennas -report_file $::env(BUILD)/7_route_antenna.rpt

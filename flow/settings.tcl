@@ -27,10 +27,13 @@ set scan_chains_ctrl_clk 2
 
 # placement
 set place_density 0.72
+set channel_buffer sg13g2_buf_4
 
 # clock tree and timing repair
 set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set cts_root_buffer sg13g2_buf_16
+set region_clock_buffer sg13g2_buf_16
+set region_delay_cell sg13g2_buf_8
 set cts_cluster_size 8
 set cts_cluster_diameter 50
 set cts_buffer_distance 100

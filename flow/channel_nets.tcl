@@ -1,0 +1,214 @@
+# Nets that join two channels inside the macro array.
+# Over a macro only Metal5 is free, and it runs east to west, so such a net can reach the other channel
+# only round through the spine. The global router does not find that detour from a route inside the array,
+# so each net is cut where it leaves its driver's channel: the loads in every other channel get a buffer
+# of their own at that channel's mouth in the spine.
+
+proc channel_regions {} {
+  set block [ord::get_db_block]
+  set array_east 0
+  set spans {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set array_east [expr {max($array_east, [$box xMax])}]
+    lappend spans [list [$box yMin] [$box yMax]]
+  }
+  set spans [lsort -unique -integer -index 0 $spans]
+  set channels {}
+  foreach {south north} $spans {
+    lappend channels [list [lindex $south 1] [lindex $north 0]]
+  }
+  return [list $array_east $channels]
+}
+
+# region of a point: spine, a channel number, or array
+proc channel_of {x y regions} {
+  lassign $regions array_east channels
+  if {$x >= $array_east} {
+    return spine
+  }
+  # macro pins lie just inside the macro's edge
+  set reach [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set number 1
+  foreach channel $channels {
+    if {$y >= [lindex $channel 0] - $reach && $y <= [lindex $channel 1] + $reach} {
+      return $number
+    }
+    incr number
+  }
+  return array
+}
+
+proc pin_channel {object regions} {
+  set box [$object getBBox]
+  return [channel_of [$box xCenter] [$box yCenter] $regions]
+}
+
+# nets of the clock network, from the clock ports through buffers, inverters and clock gates
+proc clock_network_nets {{cells {buf|inv|slgcp|lgcp|dlygate}}} {
+  set block [ord::get_db_block]
+  set front {}
+  foreach port {clk ctrl_clk} {
+    set net [[$block findBTerm $port] getNet]
+    if {$net ne "NULL"} {
+      lappend front $net
+    }
+  }
+  set found {}
+  while {[llength $front] > 0} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    if {[dict exists $found [$net getName]]} continue
+    dict set found [$net getName] $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp "^sg13g2_($cells)" [[$inst getMaster] getName]]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend front [$output getNet]
+        }
+      }
+    }
+  }
+  return [dict values $found]
+}
+
+# Nets with pins in two channels or more, each as {net driver_region {region {pins}} ...}. With
+# spine_counts, a net in one channel and the spine counts too: a clock tree over such a net would put
+# branch points over the macros.
+proc crossing_nets {nets {spine_counts 0}} {
+  set regions [channel_regions]
+  set found {}
+  foreach net $nets {
+    set driver_region ""
+    set loads {}
+    foreach bterm [$net getBTerms] {
+      set region [pin_channel $bterm $regions]
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver_region $region
+      } else {
+        dict lappend loads $region $bterm
+      }
+    }
+    foreach iterm [$net getITerms] {
+      set region [pin_channel $iterm $regions]
+      if {[$iterm isOutputSignal]} {
+        set driver_region $region
+      } else {
+        dict lappend loads $region $iterm
+      }
+    }
+    set touched [lsort -unique [concat $driver_region [dict keys $loads]]]
+    set channels [lsearch -all -inline -not -exact $touched spine]
+    if {[llength $channels] > 1 || ($spine_counts && [llength $channels] == 1 && [llength $touched] > 1)} {
+      lappend found [list $net $driver_region $loads]
+    }
+  }
+  return $found
+}
+
+proc signal_nets {} {
+  set clock_nets {}
+  foreach net [clock_network_nets] {
+    dict set clock_nets [$net getName] 1
+  }
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} ||
+        [dict exists $clock_nets [$net getName]]} continue
+    lappend nets $net
+  }
+  return $nets
+}
+
+proc report_crossing_nets {nets} {
+  set crossing [crossing_nets $nets]
+  foreach entry $crossing {
+    lassign $entry net driver_region loads
+    puts "crossing net [$net getName] [$net getSigType] driver $driver_region loads [dict keys $loads]"
+  }
+  puts "[llength $crossing] nets join two channels"
+  return [llength $crossing]
+}
+
+# Cuts each crossing net. A signal net keeps the loads in its driver's channel, or with its driver in the
+# spine the channel with most loads. A clock net keeps the loads in its driver's region, and the core
+# clock's root keeps none, so that each region has a root of its own. Returns the buffers added, each
+# as {buffer net region}.
+proc split_crossing_nets {nets buffer_cell prefix {kind signal}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set regions [channel_regions]
+  lassign $regions array_east channels
+  set added {}
+  foreach entry [crossing_nets $nets [expr {$kind ne "signal"}]] {
+    lassign $entry net driver_region loads
+    set keep ""
+    if {$kind eq "clock"} {
+      set keep $driver_region
+    } elseif {$kind eq "signal"} {
+      set keep $driver_region
+      if {$keep in {spine array ""}} {
+        set keep ""
+        set most 0
+        dict for {region pins} $loads {
+          if {$region ni {spine array} && [llength $pins] > $most} {
+            set keep $region
+            set most [llength $pins]
+          }
+        }
+      }
+    }
+    dict for {region pins} $loads {
+      if {$region in [list array $keep] || ($region eq "spine" && $kind eq "signal")} continue
+      # buffers of one channel are spread over the middle of its mouth
+      set count [incr ::channel_buffer_count]
+      if {$region eq "spine" && $driver_region eq "spine"} {
+        set driver_box [[lindex [concat [$net getBTerms] [$net getITerms]] 0] getBBox]
+        set x [expr {[$driver_box xCenter] / double($dbu)}]
+        set y [expr {[$driver_box yCenter] / double($dbu) + 20.0}]
+      } else {
+        # spine loads of a driver in a channel are taken at that channel's mouth
+        set mouth [expr {$region eq "spine" ? $driver_region : $region}]
+        lassign [lindex $channels [expr {$mouth - 1}]] south north
+        set x [expr {$array_east / double($dbu) + 6.0}]
+        set y [expr {($south + ($north - $south) * (0.2 + 0.006 * ($count * 37 % 100))) / double($dbu)}]
+      }
+      set load_pins {}
+      foreach pin $pins {
+        if {[string match *dbBTerm* $pin]} {
+          lappend load_pins [get_ports [$pin getName]]
+        } else {
+          lappend load_pins [get_pins "[[$pin getInst] getName]/[[$pin getMTerm] getName]"]
+        }
+      }
+      insert_buffer -net [get_nets [$net getName]] -load_pins $load_pins -buffer_cell $buffer_cell \
+        -location [list $x $y] -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
+      # the resizer appends a number to the names it is given, so the new net is found from a load
+      set new_net [[lindex $pins 0] getNet]
+      # The tree builder skips a clock net that a resizer buffer of its own cell type drives, taking it
+      # for a tree already built, so the buffer is marked as part of the netlist.
+      [[$new_net getFirstOutput] getInst] setSourceType NETLIST
+      lappend added [list [[[$new_net getFirstOutput] getInst] getName] [$new_net getName] $region]
+    }
+  }
+  puts "[llength $added] buffers added at channel mouths"
+  return $added
+}
+set ::channel_buffer_count 0
+
+# cut crossing signal nets and repair the long nets that result, until none is left
+proc separate_channels {buffer_cell prefix} {
+  for {set pass 0} {$pass < 4} {incr pass} {
+    if {[llength [split_crossing_nets [signal_nets] $buffer_cell $prefix]] == 0} {
+      return
+    }
+    estimate_parasitics -placement
+    repair_design
+  }
+  if {[report_crossing_nets [signal_nets]] > 0} {
+    utl::error FLW 50 "nets still join two channels after $pass passes"
+  }
+}
