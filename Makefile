@@ -31,7 +31,12 @@ include flow/pnr.mk
 include model/model.mk
 include flow/checks.mk
 include flow/route.mk
+include flow/views.mk
 
-.PHONY: ci
+.PHONY: ci signoff
 ci:
 	scripts/ci.sh
+
+# both revisions from a clean checkout to GDS and views, then sign-off and the project's checks
+signoff:
+	scripts/signoff.sh

@@ -9,16 +9,16 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(call stamp,groute,flow/groute.tcl $(
 $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb $(call stamp,route,flow/route.tcl $(PNR_COMMON) $(SDC))
 	$(call openroad_stage,flow/route.tcl,$(BUILD)/7_route.log)
 
-$(BUILD)/8_final.gds: $(BUILD)/7_route.odb $(call stamp,final,flow/final.tcl $(PNR_COMMON))
-	$(call openroad_stage,flow/final.tcl,$(BUILD)/8_final.log)
+$(BUILD)/final.gds: $(BUILD)/7_route.odb $(call stamp,final,flow/final.tcl $(PNR_COMMON))
+	$(call openroad_stage,flow/final.tcl,$(BUILD)/final.log)
 
-$(BUILD)/8_final.odb: $(BUILD)/8_final.gds
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 
 .PHONY: cts groute route final clock_report cts_sta groute_sta route_sta
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
-final: $(BUILD)/8_final.gds
+final: $(BUILD)/final.gds
 
 # insertion and skew by clock, and for the port registers
 clock_report: $(BUILD)/5_cts.odb

@@ -1,4 +1,4 @@
-include = "signoff/kinoite_rsmp.limits.toml"
+include = ["signoff/kinoite_rsmp.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 related_clocks = [["core_clk", "ctrl_clk"]]

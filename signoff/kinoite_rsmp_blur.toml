@@ -1,4 +1,4 @@
-include = "signoff/kinoite_rsmp_blur.limits.toml"
+include = ["signoff/kinoite_rsmp_blur.limits.toml", "signoff/power_sources.toml"]
 design = "designs/kinoite_rsmp_blur.json"
 patience = 4
 related_clocks = [["core_clk", "ctrl_clk"]]
