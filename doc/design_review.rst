@@ -97,3 +97,8 @@ The plan was reviewed against the specification before design work, and again wh
      - wrong output
      - The working table is kept through a core reset, and a control reset sets ``COMMIT`` so that gains of 1.0 are copied before the next tile.
      - bench run ``commit`` (both resets)
+   * - DR18
+     - The placer puts cells that share a net into different channels, and repair buffers of long nets land in whichever channel is nearest to the straight line. After placement 316 nets, and 55 nets of the stock clock tree, join two channels inside the array. No vertical layer crosses a macro row, so each such net overflows every edge of the row it crosses, and global routing stopped at 17,190 overflows (run R1).
+     - blocks routing
+     - Every net that joins two channels is cut where it leaves its driver's channel: the loads in each other channel are driven by a buffer at that channel's mouth in the spine, after placement, after each timing repair and after the tree. The core clock has one root buffer for each channel and one for the spine, and the tree is built below them.
+     - crossing-net count in the placement, clock tree and global-route logs (run R4), global-route overflow

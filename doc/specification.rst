@@ -292,6 +292,8 @@ The array is 1,570 um wide. The logic region east of it, the spine, joins the ch
 
 The grid uses Metal5 and TopMetal1 only. TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um, run north to south over the whole core and are the block's supply pins. The Metal1 rails reach them through via stacks in the spine and the channels. Metal5 straps, 2 um wide at a pitch of 25.2 um, run east to west over every macro row and cross the macros' Metal4 supply pins. They take about 16% of Metal5 over the array and leave the rest to the buses that cross it.
 
+No net may join two channels inside the array, since it could only cross a macro row on a vertical layer that the row blocks. After placement, after each timing repair and after the clock tree, every net whose pins lie in two channels is cut where it leaves its driver's channel, and the loads in each other channel are driven by a buffer at that channel's mouth in the spine (``flow/channel_nets.tcl``). The core clock is treated the same way before the tree is built: it has one root buffer for each channel and one for the spine, so each channel gets a tree of its own that enters from the spine.
+
 Scan chains are stitched after global placement. The flops of each clock are laid on one path that runs through the spine and makes a side trip into each channel, and the path is cut into chains of equal length.
 
 The measured outline, channel height and utilization by region of each run are in the run records.

@@ -66,7 +66,27 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      -
      - 832,688
+   * - R4
+     - d3764f8
+     - kinoite_rsmp
+     - global route (clock tree slack on placement parasitics)
+     - +0.028
+     - 0
+     - -0.111 (fast)
+     - 5,451
+     -
+     - 777,314
+   * - P4
+     - d3764f8
+     - kinoite_rsmp_blur
+     - placement
+     - -0.029
+     - -0.033
+     - -0.473
+     -
+     -
+     - 832,688
 
-Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
+Run R4 has a record of its own (``r4_channel_nets.rst``), which also covers P4. Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
 ``layout_place.png`` is the base revision of run P3 after placement: macros in grey, the keep-out outlined in red.

@@ -4,7 +4,7 @@ Kinoite-RSMP is the reference-alignment resampler of a wafer and mask inspection
 
 ![placed base revision](runs/layout_place.png)
 
-The block is not signed off. The trial netlist is placed at its targets' clock; clock tree, routing and the full sign-off run are the next work (see Status).
+The block is not signed off. Both revisions are placed at their targets' clock, and the base revision is taken through its clock tree into global routing, which still overflows; detailed routing and the full sign-off run are the next work (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -18,8 +18,11 @@ Figures of the base revision unless stated, from the run named in each row (reco
 | cells, final revision | about 33,600 (estimate) | 45,512 logic, 55,862 in all | P3 |
 | starting utilization of the base netlist | 50% | 49.7% (outline 2305.44 x 1537.02 um); 62.3% once scan and repair buffers are placed | P3 |
 | channel height | at least 75 um (plan) | 126.18 um | P3 |
-| spine utilization, final revision | at most 60% (plan) | 66.6% (base 62.9%) | P3 |
+| spine utilization, final revision | at most 60% (plan) | 66.8% placed (base 63.1%, and 68.4% after the tree) | P4, R4 |
 | setup at the slow corner, placed, 8.333 ns | slack at least -0.42 ns at this stage | -0.036 ns base, +0.023 ns final | P3 |
+| setup and hold after the clock tree, placement parasitics | slack at least 0 | setup +0.028 ns (slow), hold +0.032 ns (slow), -0.111 ns (fast) | R4 |
+| core clock insertion and skew, slow corner | about 2.3 ns insertion (plan) | 4.07 ns mean, 0.57 ns skew | R4 |
+| global-route overflow | 0 | 5,451 | R4 |
 | setup and hold, every mode and corner, routed | slack at least 0 | not run | |
 | static IR drop per rail | at most 3% | not run | |
 | accuracy against the double-precision tiled method | a quarter step rms (plan) | 0.72 steps rms at W = 14 | model figures |
@@ -38,7 +41,9 @@ Open:
 
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate (42,564 logic cells at 14 bits against 31,000, after the register stages that timing needed), so the outline is larger than the plan's 2140 x 1427 um.
-- The clock tree stage runs (core insertion 2.84 ns mean, skew 0.84 ns at the slow corner, hold met after repair), but the first global route overflows (17,190), because the placer spreads the band buffers' buses over channels that only the spine joins (run R1). Routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet.
+- Global routing overflows (5,451, run R4). Nets that joined two channels inside the array are now cut at the channel mouths and the core clock has a root for each region, which took the overflow down from 17,190 (run R1). What remains is horizontal traffic that no longer fits the channels near their mouths, and the detours of the cut nets add to it. A vertical corridor between the two macro slots is the next change (see run R4). Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`.
+- Core clock insertion is 4.07 ns against the planned 2.3 ns, and the SRAMs' clock lead is 0.93 ns against 1.1 ns at the slow corner (run R4). Hold after repair misses by 0.111 ns at the fast corner.
+- The RTL is not frozen, because routing and sign-off, which the freeze follows, have not been reached.
 - The spine of the final revision is above the plan's 60% (see run P3).
 - Synthesis merges the identical pin registers of macros that share a bus, so one set of registers drives macros in two channels. Keeping them apart costs 628 flops and did not reduce the global-route overflow by itself (run R3).
 - Sign-off's RTL-to-netlist check fails on 1,318 registers without a partner; the cause is open (run L1).
@@ -61,6 +66,10 @@ The test command is `make ci` (CI runs it through `.ci/run`). It checks the mode
 | `scripts/column_chain.sh` | column-chain latency |
 | `scripts/scan_shift.sh build/kinoite_rsmp` | shift through every scan chain of the placed netlist |
 | `make xcheck DESIGN=...` | four-state reset check of the placed netlist |
+| `make cts groute route final DESIGN=...` | clock tree, global and detailed routing, final database and GDS |
+| `make clock_report DESIGN=...` | insertion and skew by clock and for the port registers |
+| `make views DESIGN=...` | hand-off views of the final layout: GDS, LEF, netlists, SDC, SPEF, Liberty per corner |
+| `make signoff` | rebuilds both revisions to GDS, runs `signoff run` on both and the project's own checks |
 
 `DESIGN` is `kinoite_rsmp` (base, `design.json`) or `kinoite_rsmp_blur` (final revision, `designs/kinoite_rsmp_blur.json`); the final revision takes the base outline. `THREADS` sets the tool threads (8 by default; every recorded run used 8). The build folder `build/` is not part of the repository.
 
