@@ -1,8 +1,9 @@
 # Nets that join two channels inside the macro array.
-# Over a macro only Metal5 is free, and it runs east to west, so such a net can reach the other channel
-# only round through the spine. The global router does not find that detour from a route inside the array,
-# so each net is cut where it leaves its driver's channel: the loads in every other channel get a buffer
-# of their own at that channel's mouth in the spine.
+# No vertical layer crosses a macro row, so such a net can reach the other channel only through the
+# corridor between the macro slots or round through the spine. The global router finds neither from a
+# route whose pins all lie on one side of the corridor, so each such net is cut where it leaves its
+# driver's channel: the loads in every other channel get a buffer of their own in that channel, at the
+# corridor or at the spine, whichever is nearer to them.
 
 proc channel_regions {} {
   set block [ord::get_db_block]
@@ -15,6 +16,19 @@ proc channel_regions {} {
     lappend spans [list [$box yMin] [$box yMax]]
   }
   set spans [lsort -unique -integer -index 0 $spans]
+  set columns {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    lappend columns [list [[$inst getBBox] xMin] [[$inst getBBox] xMax]]
+  }
+  set columns [lsort -unique -integer -index 0 $columns]
+  # corridors between macro columns
+  set ::channel_corridors {}
+  foreach {west east} $columns {
+    if {$east ne "" && [lindex $east 0] - [lindex $west 1] > 20000} {
+      lappend ::channel_corridors [list [lindex $west 1] [lindex $east 0]]
+    }
+  }
   set channels {}
   foreach {south north} $spans {
     lappend channels [list [lindex $south 1] [lindex $north 0]]
@@ -100,6 +114,18 @@ proc crossing_nets {nets {spine_counts 0}} {
         dict lappend loads $region $iterm
       }
     }
+    set xs {}
+    foreach pin [concat [$net getBTerms] [$net getITerms]] {
+      lappend xs [[$pin getBBox] xCenter]
+    }
+    set west [tcl::mathfunc::min {*}$xs]
+    set east [tcl::mathfunc::max {*}$xs]
+    set spanned 0
+    foreach corridor $::channel_corridors {
+      if {$west <= [lindex $corridor 1] && $east >= [lindex $corridor 0]} { set spanned 1 }
+    }
+    # a net whose pins lie on both sides of a corridor can route through it
+    if {$spanned && !$spine_counts} continue
     set touched [lsort -unique [concat $driver_region [dict keys $loads]]]
     set channels [lsearch -all -inline -not -exact $touched spine]
     if {[llength $channels] > 1 || ($spine_counts && [llength $channels] == 1 && [llength $touched] > 1)} {
@@ -174,6 +200,19 @@ proc split_crossing_nets {nets buffer_cell prefix {kind signal}} {
         set mouth [expr {$region eq "spine" ? $driver_region : $region}]
         lassign [lindex $channels [expr {$mouth - 1}]] south north
         set x [expr {$array_east / double($dbu) + 6.0}]
+        if {$kind eq "signal"} {
+          set sum 0
+          foreach pin $pins { set sum [expr {$sum + [[$pin getBBox] xCenter]}] }
+          set centre [expr {$sum / double([llength $pins])}]
+          set best [expr {abs($array_east - $centre)}]
+          foreach corridor $::channel_corridors {
+            set middle [expr {([lindex $corridor 0] + [lindex $corridor 1]) / 2.0}]
+            if {abs($middle - $centre) < $best} {
+              set best [expr {abs($middle - $centre)}]
+              set x [expr {$middle / double($dbu)}]
+            }
+          }
+        }
         set y [expr {($south + ($north - $south) * (0.2 + 0.006 * ($count * 37 % 100))) / double($dbu)}]
       }
       set load_pins {}

@@ -54,7 +54,9 @@ proc find_macro {insts path} {
 }
 
 set macro_width 784.48
-set east_slot_x [expr {ceil(($macro_width + 1.2) / 0.48) * 0.48}]
+# A corridor between the slots carries the vertical routes between channels, which no macro row lets
+# through, so that nets between channels need not go round through the spine.
+set east_slot_x [expr {ceil(($macro_width + $macro_corridor_width) / 0.48) * 0.48}]
 foreach row $macro_rows row_y $macro_row_y {
   set orientation [lindex $row 0]
   foreach path [lrange $row 1 2] x [list 0 $east_slot_x] {
@@ -102,6 +104,22 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 
 # rows
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
+
+# no rows in the corridor beside the macros, where no grid stripe would reach their rails
+set corridor_west [expr {round($macro_width * $dbu)}]
+set corridor_east [expr {round($east_slot_x * $dbu)}]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMin] >= $corridor_west - 20000 && [$box xMax] <= $corridor_east + 20000} {
+    set inside 0
+    foreach y $macro_row_y {
+      set south [expr {round($y * $dbu)}]
+      set north [expr {$south + round(191.34 * $dbu)}]
+      if {[$box yMin] < $north + 5000 && [$box yMax] > $south - 5000} { set inside 1 }
+    }
+    if {$inside} { odb::dbRow_destroy $row }
+  }
+}
 
 # cut_rows leaves rows under a placement blockage, so rows are shortened by hand to keep
 # the Metal1 rails out of the keep-out

@@ -16,7 +16,8 @@ PLANNED_ROWS = [
     ("MX", "u_input_band/gen_macro[0]", "u_input_band/gen_macro[2]"),
     ("R0", "u_input_band/gen_macro[1]", "u_input_band/gen_macro[3]"),
 ]
-ARRAY_WIDTH_LIMIT = 1575.0
+MACRO_WIDTH = 784.48
+ARRAY_WIDTH_MARGIN = 5.0
 RATIO_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 3.0
 CLOCK_PIN_TOLERANCE = 0.15
@@ -115,7 +116,8 @@ def main():
             if inst.getPlacementStatus() not in ("FIRM", "LOCKED", "COVER"):
                 miss(f"macro {path} is not fixed")
     area = regions(block, outline)
-    if (area["spine"][0] - die[0]) / dbu > ARRAY_WIDTH_LIMIT:
+    array_width_limit = 2 * MACRO_WIDTH + float(settings["macro_corridor_width"]) + ARRAY_WIDTH_MARGIN
+    if (area["spine"][0] - die[0]) / dbu > array_width_limit:
         miss(f"macro array is {(area['spine'][0] - die[0]) / dbu:.2f} um wide")
 
     # keep-out
