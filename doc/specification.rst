@@ -288,11 +288,11 @@ The twelve macros stand in six rows of two, unrotated, on the west of the core. 
      - input band 3
      - 3
 
-The array is 1,570 um wide. The logic region east of it, the spine, joins the channels, because a signal can cross a macro only on Metal5 and only from east to west. The reference and offset pins sit on the west edge at the mouth of channel 3, the aligned-pixel pins on the east edge below the keep-out, and the clock, reset, AXI and test pins on the south edge within the spine. A pin under a macro row could not be reached.
+The two slots of a row stand 40 um apart, so the array is 1,609 um wide. The corridor between the slots has no cells beside the macros and carries the vertical routes between neighbouring channels on Metal2 and Metal4, which no macro row lets through. The logic region east of the array, the spine, joins the channels as well. Metal5 over a macro is of no use to a net that starts and ends in the channels, because no vertical layer reaches it there, so every channel carries its own horizontal traffic. The reference and offset pins sit on the west edge at the mouth of channel 3, the aligned-pixel pins on the east edge below the keep-out, and the clock, reset, AXI and test pins on the south edge within the spine. A pin under a macro row could not be reached.
 
 The grid uses Metal5 and TopMetal1 only. TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um, run north to south over the whole core and are the block's supply pins. The Metal1 rails reach them through via stacks in the spine and the channels. Metal5 straps, 2 um wide at a pitch of 25.2 um, run east to west over every macro row and cross the macros' Metal4 supply pins. They take about 16% of Metal5 over the array and leave the rest to the buses that cross it.
 
-No net may join two channels inside the array, since it could only cross a macro row on a vertical layer that the row blocks. After placement, after each timing repair and after the clock tree, every net whose pins lie in two channels is cut where it leaves its driver's channel, and the loads in each other channel are driven by a buffer at that channel's mouth in the spine (``flow/channel_nets.tcl``). The core clock is treated the same way before the tree is built: it has one root buffer for each channel and one for the spine, so each channel gets a tree of its own that enters from the spine.
+No net may join two channels inside the array, since it could only cross a macro row on a vertical layer that the row blocks. After placement, after each timing repair and after the clock tree, every net whose pins lie in two channels, all on one side of the corridor, is cut where it leaves its driver's channel, and the loads in each other channel are driven by a buffer in that channel at the corridor or at the spine, whichever is nearer (``flow/channel_nets.tcl``). The core clock is treated the same way before the tree is built: it has one root buffer for each channel and one for the spine, so each channel gets a tree of its own that enters from the spine.
 
 Scan chains are stitched after global placement. The flops of each clock are laid on one path that runs through the spine and makes a side trip into each channel, and the path is cut into chains of equal length.
 

@@ -76,6 +76,16 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      - 5,451
      -
      - 777,314
+   * - R5
+     - after 50cdd6b
+     - kinoite_rsmp, corridor between the slots
+     - global route (clock tree slack on placement parasitics)
+     - -0.108
+     - -1.338
+     - +0.041 (fast)
+     - 484
+     -
+     - 777,314
    * - P4
      - d3764f8
      - kinoite_rsmp_blur
@@ -87,6 +97,6 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      - 832,688
 
-Run R4 has a record of its own (``r4_channel_nets.rst``), which also covers P4. Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
+Runs R4 and R5 have records of their own (``r4_channel_nets.rst``, which also covers P4, and ``r5_slot_corridor.rst``). Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
 ``layout_place.png`` is the base revision of run P3 after placement: macros in grey, the keep-out outlined in red.

@@ -18,11 +18,11 @@ Figures of the base revision unless stated, from the run named in each row (reco
 | cells, final revision | about 33,600 (estimate) | 45,512 logic, 55,862 in all | P3 |
 | starting utilization of the base netlist | 50% | 49.7% (outline 2305.44 x 1537.02 um); 62.3% once scan and repair buffers are placed | P3 |
 | channel height | at least 75 um (plan) | 126.18 um | P3 |
-| spine utilization, final revision | at most 60% (plan) | 66.8% placed (base 63.1%, and 68.4% after the tree) | P4, R4 |
+| spine utilization, final revision | at most 60% (plan) | 66.8% placed in the R4 floorplan (base 63.1%; base 69.5% after the tree in R5) | P4, R4, R5 |
 | setup at the slow corner, placed, 8.333 ns | slack at least -0.42 ns at this stage | -0.036 ns base, +0.023 ns final | P3 |
-| setup and hold after the clock tree, placement parasitics | slack at least 0 | setup +0.028 ns (slow), hold +0.032 ns (slow), -0.111 ns (fast) | R4 |
-| core clock insertion and skew, slow corner | about 2.3 ns insertion (plan) | 4.07 ns mean, 0.57 ns skew | R4 |
-| global-route overflow | 0 | 5,451 | R4 |
+| setup and hold after the clock tree, placement parasitics | slack at least 0 | setup -0.108 ns (slow), hold +0.118 ns (slow), +0.041 ns (fast) | R5 |
+| core clock insertion, slow corner | about 2.3 ns (plan) | 4.35 to 4.40 ns mean by region (R5); 4.07 ns mean with 0.57 ns skew in R4 | R4, R5 |
+| global-route overflow | 0 | 484 | R5 |
 | setup and hold, every mode and corner, routed | slack at least 0 | not run | |
 | static IR drop per rail | at most 3% | not run | |
 | accuracy against the double-precision tiled method | a quarter step rms (plan) | 0.72 steps rms at W = 14 | model figures |
@@ -41,8 +41,8 @@ Open:
 
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate (42,564 logic cells at 14 bits against 31,000, after the register stages that timing needed), so the outline is larger than the plan's 2140 x 1427 um.
-- Global routing overflows (5,451, run R4). Nets that joined two channels inside the array are now cut at the channel mouths and the core clock has a root for each region, which took the overflow down from 17,190 (run R1). What remains is horizontal traffic that no longer fits the channels near their mouths, and the detours of the cut nets add to it. A vertical corridor between the two macro slots is the next change (see run R4). Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`.
-- Core clock insertion is 4.07 ns against the planned 2.3 ns, and the SRAMs' clock lead is 0.93 ns against 1.1 ns at the slow corner (run R4). Hold after repair misses by 0.111 ns at the fast corner.
+- Global routing overflows (484, run R5). Nets that joined two channels inside the array are now cut at the corridor between the macro slots or at the spine, and the core clock has a root for each region, which took the overflow down from 17,190 (run R1) to 5,451 (run R4), and the 40 um corridor took it to 484 (run R5). Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`.
+- Core clock insertion is about 4.4 ns against the planned 2.3 ns, and the SRAMs' clock lead was 0.93 ns against 1.1 ns at the slow corner (run R4). After the tree, setup misses by 0.108 ns at the slow corner (run R5).
 - The RTL is not frozen, because routing and sign-off, which the freeze follows, have not been reached.
 - The spine of the final revision is above the plan's 60% (see run P3).
 - Synthesis merges the identical pin registers of macros that share a bus, so one set of registers drives macros in two channels. Keeping them apart costs 628 flops and did not reduce the global-route overflow by itself (run R3).
