@@ -77,7 +77,7 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      - 777,314
    * - R5
-     - after 50cdd6b
+     - d696a52
      - kinoite_rsmp, corridor between the slots
      - global route (clock tree slack on placement parasitics)
      - -0.108

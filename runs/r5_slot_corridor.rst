@@ -1,7 +1,7 @@
 R5: a routing corridor between the macro slots
 ==============================================
 
-Base revision, run R4's flow with the two macro slots of each row 40 um apart instead of 0.8 um, and no rows in the corridor beside the macros, 8 threads, scratch build folder (the committed flow at the next commit is that copy). ``flow/channel_nets.tcl`` lets a net through when its pins lie on both sides of the corridor, and a cut net's buffer goes to the corridor or the spine, whichever is nearer to its loads.
+Base revision, run R4's flow with the two macro slots of each row 40 um apart instead of 0.8 um, and no rows in the corridor beside the macros, 8 threads, scratch build folder; commit d696a52 holds the same flow. ``flow/channel_nets.tcl`` lets a net through when its pins lie on both sides of the corridor, and a cut net's buffer goes to the corridor or the spine, whichever is nearer to its loads.
 
 Run R4 had left 5,451 overflows, with every channel's horizontal tracks full near the mouths, partly from the detours of the cut nets through the spine. The corridor gives the channels a vertical path inside the array, so most nets between channels no longer go round.
 
