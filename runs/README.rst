@@ -99,4 +99,4 @@ Each run that decided something has a record in this folder. Slack is in ns at t
 
 Runs R4 and R5 have records of their own (``r4_channel_nets.rst``, which also covers P4, and ``r5_slot_corridor.rst``). Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
-``layout_place.png`` is the base revision of run P3 after placement: macros in grey, the keep-out outlined in red.
+``layout_place.png`` is the base revision after placement in the floorplan of run R5, written by ``make picture`` at commit 8780b4c: macros in grey, the routing corridor between the slots in white, the keep-out outlined in red.
