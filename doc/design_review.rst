@@ -100,5 +100,5 @@ The plan was reviewed against the specification before design work, and again wh
    * - DR18
      - The placer puts cells that share a net into different channels, and repair buffers of long nets land in whichever channel is nearest to the straight line. After placement 316 nets, and 55 nets of the stock clock tree, join two channels inside the array. No vertical layer crosses a macro row, so each such net overflows every edge of the row it crosses, and global routing stopped at 17,190 overflows (run R1).
      - blocks routing
-     - A 40 um routing corridor between the two macro slots joins the channels inside the array. Every net that joins two channels with all its pins on one side of the corridor is cut where it leaves its driver's channel: the loads in each other channel are driven by a buffer at the corridor or at the spine, after placement, after each timing repair and after the tree. The core clock has one root buffer for each channel and one for the spine, and the tree is built below them.
-     - crossing-net count in the placement, clock tree and global-route logs, global-route overflow (runs R4 and R5)
+     - An 80 um routing corridor between the two macro slots joins the channels inside the array. Every net that joins two channels with all its pins on one side of the corridor is cut where it leaves its driver's channel: the loads in each other channel are driven by a buffer at the corridor or at the spine, after placement, after each timing repair and after the tree. The core clock has one root buffer for each channel and one for the spine, and the tree is built below them.
+     - crossing-net count in the placement, clock tree and global-route logs, global-route overflow (runs R4 to R6)

@@ -288,7 +288,7 @@ The twelve macros stand in six rows of two, unrotated, on the west of the core. 
      - input band 3
      - 3
 
-The two slots of a row stand 40 um apart, so the array is 1,609 um wide. The corridor between the slots has no cells beside the macros and carries the vertical routes between neighbouring channels on Metal2 and Metal4, which no macro row lets through. The logic region east of the array, the spine, joins the channels as well. Metal5 over a macro is of no use to a net that starts and ends in the channels, because no vertical layer reaches it there, so every channel carries its own horizontal traffic. The reference and offset pins sit on the west edge at the mouth of channel 3, the aligned-pixel pins on the east edge below the keep-out, and the clock, reset, AXI and test pins on the south edge within the spine. A pin under a macro row could not be reached.
+The two slots of a row stand 80 um apart, so the array is 1,649 um wide. The corridor between the slots has no cells beside the macros and carries the vertical routes between neighbouring channels on Metal2 and Metal4, which no macro row lets through. The logic region east of the array, the spine, joins the channels as well. Metal5 over a macro is of no use to a net that starts and ends in the channels, because no vertical layer reaches it there, so every channel carries its own horizontal traffic. The reference and offset pins sit on the west edge at the mouth of channel 3, the aligned-pixel pins on the east edge below the keep-out, and the clock, reset, AXI and test pins on the south edge within the spine. A pin under a macro row could not be reached.
 
 The grid uses Metal5 and TopMetal1 only. TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um, run north to south over the whole core and are the block's supply pins. The Metal1 rails reach them through via stacks in the spine and the channels. Metal5 straps, 2 um wide at a pitch of 25.2 um, run east to west over every macro row and cross the macros' Metal4 supply pins. They take about 16% of Metal5 over the array and leave the rest to the buses that cross it.
 

@@ -239,13 +239,20 @@ proc split_crossing_nets {nets buffer_cell prefix {kind signal}} {
 set ::channel_buffer_count 0
 
 # cut crossing signal nets and repair the long nets that result, until none is left
+# Cells are legalized before each count, because the resizer leaves new buffers where the Steiner tree
+# put them, often over a macro, and legalizing moves them into either channel.
+# The last pass repairs nothing, since the resizer's buffers could join two channels again.
 proc separate_channels {buffer_cell prefix} {
+  detailed_placement
   for {set pass 0} {$pass < 4} {incr pass} {
     if {[llength [split_crossing_nets [signal_nets] $buffer_cell $prefix]] == 0} {
       return
     }
-    estimate_parasitics -placement
-    repair_design
+    if {$pass < 3} {
+      estimate_parasitics -placement
+      repair_design
+    }
+    detailed_placement
   }
   if {[report_crossing_nets [signal_nets]] > 0} {
     utl::error FLW 50 "nets still join two channels after $pass passes"

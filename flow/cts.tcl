@@ -54,6 +54,7 @@ proc mean_latency {pins} {
 
 # clock nets between channels
 # should the tree still join two channels, the branch is cut at the channel mouth like a signal net
+detailed_placement
 split_crossing_nets [clock_network_nets] [lindex $cts_buffers end] clock_crossing clock
 estimate_parasitics -placement
 
@@ -212,12 +213,12 @@ separate_channels $channel_buffer channel_buffer_cts
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 0.05 -max_passes 2 -skip_buffer_removal
 separate_channels $channel_buffer channel_buffer_cts
-report_crossing_nets [clock_network_nets]
 
 # legalisation
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+report_crossing_nets [clock_network_nets]
 global_connect
 
 # tree timing

@@ -35,7 +35,14 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/6_groute_congestion_repair.rpt
 
 # antennas
-repair_antennas $antenna_diode -iterations 5 -ratio_margin 20
+# The diodes' reroute can stop on congestion (GRT-0232). The stage then goes on without the diodes of
+# that round, and check_antennas reports what is left, here and after detailed routing.
+if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 20} message]} {
+  utl::warn FLW 53 "antenna repair stopped: $message"
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental -congestion_report_file $::env(BUILD)/6_groute_congestion_antenna.rpt
+}
 check_antennas -report_file $::env(BUILD)/6_groute_antenna.rpt
 check_placement -verbose
 

@@ -8,7 +8,7 @@ set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set keepout_width_fraction 0.2
 set keepout_height_fraction 0.25
 set back_to_back_gap 5.22
-set macro_corridor_width 40.0
+set macro_corridor_width 80.0
 set macro_halo_x 4.8
 set macro_halo_y 3.78
 set row_min_width 14.0
@@ -44,10 +44,10 @@ set ctrl_delay_cell sg13g2_buf_2
 set hold_margin 0.05
 
 # global routing and antennas
-set groute_adjustment_metal2 0.65
-set groute_adjustment_metal3 0.5
-set groute_adjustment_upper 0.15
-set groute_congestion_iterations 30
+set groute_adjustment_metal2 0.45
+set groute_adjustment_metal3 0.25
+set groute_adjustment_upper 0.1
+set groute_congestion_iterations 100
 set antenna_diode sg13g2_antennanp
 
 # detailed routing and fill
