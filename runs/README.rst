@@ -86,6 +86,26 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      - 484
      -
      - 777,314
+   * - R6
+     - f54e83e
+     - kinoite_rsmp, 80 um corridor
+     - global route with repair; stopped in antenna repair
+     - +0.128 (tree)
+     -
+     - -0.087 (fast, tree)
+     - 0 (first route)
+     -
+     - 777,314
+   * - R6
+     - f54e83e
+     - kinoite_rsmp_blur, 80 um corridor
+     - global route
+     - -0.096 (tree)
+     -
+     - +0.039 (fast, tree)
+     - 5
+     -
+     - 832,688
    * - P4
      - d3764f8
      - kinoite_rsmp_blur
@@ -97,6 +117,6 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      - 832,688
 
-Runs R4 and R5 have records of their own (``r4_channel_nets.rst``, which also covers P4, and ``r5_slot_corridor.rst``). Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
+Runs R4 to R6 have records of their own (``r4_channel_nets.rst``, which also covers P4, ``r5_slot_corridor.rst`` and ``r6_groute_adjustments.rst``). Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
 ``layout_place.png`` is the base revision after placement in the floorplan of run R5, written by ``make picture`` at commit 8780b4c: macros in grey, the routing corridor between the slots in white, the keep-out outlined in red.

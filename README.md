@@ -18,11 +18,11 @@ Figures of the base revision unless stated, from the run named in each row (reco
 | cells, final revision | about 33,600 (estimate) | 45,512 logic, 55,862 in all | P3 |
 | starting utilization of the base netlist | 50% | 49.7% (outline 2305.44 x 1537.02 um); 62.3% once scan and repair buffers are placed | P3 |
 | channel height | at least 75 um (plan) | 126.18 um | P3 |
-| spine utilization, final revision | at most 60% (plan) | 66.8% placed in the R4 floorplan (base 63.1%; base 69.5% after the tree in R5) | P4, R4, R5 |
+| spine utilization, final revision | at most 60% (plan) | 69.6% placed, 75.8% after the tree, in the 80 um corridor floorplan (base 65.6% and 69.8%) | R6 |
 | setup at the slow corner, placed, 8.333 ns | slack at least -0.42 ns at this stage | -0.036 ns base, +0.023 ns final | P3 |
-| setup and hold after the clock tree, placement parasitics | slack at least 0 | setup -0.108 ns (slow), hold +0.118 ns (slow), +0.041 ns (fast) | R5 |
+| setup and hold after the clock tree, placement parasitics | slack at least 0 | setup +0.128 ns (slow), hold +0.116 ns (slow), -0.087 ns (fast); final revision -0.096, +0.063, +0.039 ns | R6 |
 | core clock insertion, slow corner | about 2.3 ns (plan) | 4.35 to 4.40 ns mean by region (R5); 4.07 ns mean with 0.57 ns skew in R4 | R4, R5 |
-| global-route overflow | 0 | 484 | R5 |
+| global-route overflow | 0 | 0 on the first route of the base revision, then the antenna repair's reroute overflows; 5 for the final revision | R6 |
 | setup and hold, every mode and corner, routed | slack at least 0 | not run | |
 | static IR drop per rail | at most 3% | not run | |
 | accuracy against the double-precision tiled method | a quarter step rms (plan) | 0.72 steps rms at W = 14 | model figures |
@@ -41,10 +41,11 @@ Open:
 
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate (42,564 logic cells at 14 bits against 31,000, after the register stages that timing needed), so the outline is larger than the plan's 2140 x 1427 um.
-- Global routing overflows (484, run R5). Nets that joined two channels inside the array are now cut at the corridor between the macro slots or at the spine, and the core clock has a root for each region, which took the overflow down from 17,190 (run R1) to 5,451 (run R4), and the 40 um corridor took it to 484 (run R5). Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`.
-- Core clock insertion is about 4.4 ns against the planned 2.3 ns, and the SRAMs' clock lead was 0.93 ns against 1.1 ns at the slow corner (run R4). After the tree, setup misses by 0.108 ns at the slow corner (run R5).
+- Global routing is not finished (run R6). Nets that joined two channels inside the array are cut at the corridor between the macro slots or at the spine, the core clock has a root for each region, the corridor is 80 um wide, and the router keeps more of its tracks (adjustments 0.45 / 0.25 / 0.1). The base revision's first global route then has no overflow (17,190 in run R1), but the antenna repair's reroute stops on congestion and the route after it overflows, so no global-route database is written. The final revision's first route leaves 5 overflows. Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`.
+- Core clock insertion is about 4.4 ns against the planned 2.3 ns, and the SRAMs' clock lead was 0.93 ns against 1.1 ns at the slow corner (run R4). After the tree, hold misses by 0.087 ns at the fast corner (base) and setup by 0.096 ns at the slow corner (final revision), run R6.
+- The 80 um corridor fills the spine and channels (final revision after the tree: channel 3 at 86.5%), so it is to go back to 40 um with the new adjustments (run R6).
 - The RTL is not frozen, because routing and sign-off, which the freeze follows, have not been reached.
-- The spine of the final revision is above the plan's 60% (see run P3).
+- The spine of the final revision is above the plan's 60% (runs P3, P4 and R6).
 - Synthesis merges the identical pin registers of macros that share a bus, so one set of registers drives macros in two channels. Keeping them apart costs 628 flops and did not reduce the global-route overflow by itself (run R3).
 - Sign-off's RTL-to-netlist check fails on 1,318 registers without a partner; the cause is open (run L1).
 
