@@ -35,9 +35,11 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(BUILD)/6_groute_congestion_repair.rpt
 
 # antennas
-# The diodes' reroute can stop on congestion (GRT-0232). The stage then goes on without the diodes of
-# that round, and check_antennas reports what is left, here and after detailed routing.
-if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 20} message]} {
+# Diodes only: a jumper lifts a wire one layer, and beside a macro that layer can have no capacity, so
+# jumpers left overflow that the reroute could not remove (GRT-0232, run R6).
+# Should the diodes' reroute still stop on congestion, the stage goes on without the diodes of that
+# round, and check_antennas reports what is left, here and after detailed routing.
+if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 20 -diode_only} message]} {
   utl::warn FLW 53 "antenna repair stopped: $message"
   detailed_placement
   global_route -start_incremental

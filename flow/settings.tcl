@@ -8,7 +8,7 @@ set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set keepout_width_fraction 0.2
 set keepout_height_fraction 0.25
 set back_to_back_gap 5.22
-set macro_corridor_width 80.0
+set macro_corridor_width 40.0
 set macro_halo_x 4.8
 set macro_halo_y 3.78
 set row_min_width 14.0

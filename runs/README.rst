@@ -106,6 +106,16 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      - 5
      -
      - 832,688
+   * - R7
+     - see record
+     - kinoite_rsmp, 40 um corridor
+     - global route with repair and antennas
+     - -0.676 (global route)
+     - -2.509
+     - -0.046 (fast, global route)
+     - 0
+     -
+     - 777,314
    * - P4
      - d3764f8
      - kinoite_rsmp_blur
@@ -117,6 +127,6 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      - 832,688
 
-Runs R4 to R6 have records of their own (``r4_channel_nets.rst``, which also covers P4, ``r5_slot_corridor.rst`` and ``r6_groute_adjustments.rst``). Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
+Runs R4 to R7 have records of their own (``r4_channel_nets.rst``, which also covers P4, ``r5_slot_corridor.rst``, ``r6_groute_adjustments.rst`` and ``r7_diode_antenna_repair.rst``). Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
 ``layout_place.png`` is the base revision after placement in the floorplan of run R5, written by ``make picture`` at commit 8780b4c: macros in grey, the routing corridor between the slots in white, the keep-out outlined in red.

@@ -41,9 +41,9 @@ Open:
 
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate (42,564 logic cells at 14 bits against 31,000, after the register stages that timing needed), so the outline is larger than the plan's 2140 x 1427 um.
-- Global routing is not finished (run R6). Nets that joined two channels inside the array are cut at the corridor between the macro slots or at the spine, the core clock has a root for each region, the corridor is 80 um wide, and the router keeps more of its tracks (adjustments 0.45 / 0.25 / 0.1). The base revision's first global route then has no overflow (17,190 in run R1), but the antenna repair's reroute stops on congestion and the route after it overflows, so no global-route database is written. The final revision's first route leaves 5 overflows. Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have therefore not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`.
+- Global routing of the base revision is complete (run R7): no overflow on the first route or after repair, and no antenna violation after diode-only repair, in the 40 um corridor floorplan. Setup on global routes after repair is -0.676 ns at the slow corner, hold -0.046 ns at the fast corner. Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`. The final revision has not been routed in the 40 um floorplan.
 - Core clock insertion is about 4.4 ns against the planned 2.3 ns, and the SRAMs' clock lead was 0.93 ns against 1.1 ns at the slow corner (run R4). After the tree, hold misses by 0.087 ns at the fast corner (base) and setup by 0.096 ns at the slow corner (final revision), run R6.
-- The 80 um corridor fills the spine and channels (final revision after the tree: channel 3 at 86.5%), so it is to go back to 40 um with the new adjustments (run R6).
+- The corridor is back at 40 um (run R7): the 80 um corridor of run R6 filled the spine and channels (final revision after the tree: channel 3 at 86.5%). Base utilization after placement at 40 um: spine 64.5%, core 64.5% (R7).
 - The RTL is not frozen, because routing and sign-off, which the freeze follows, have not been reached.
 - The spine of the final revision is above the plan's 60% (runs P3, P4 and R6).
 - Synthesis merges the identical pin registers of macros that share a bus, so one set of registers drives macros in two channels. Keeping them apart costs 628 flops and did not reduce the global-route overflow by itself (run R3).
