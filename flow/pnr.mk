@@ -31,7 +31,11 @@ endif
 outline: $(OUTLINE)
 	@cat $(OUTLINE)
 
-$(BUILD)/2_floorplan.odb: $(NETLIST) $(call stamp,floorplan,flow/floorplan.tcl $(PNR_COMMON) $(SDC) $(OUTLINE)) | $(OUTLINE)
+# A committed outline counts by its content. One derived in the build folder does not yet exist when
+# make computes the stamps of a first build, so it counts as an ordinary prerequisite; counted in the
+# stamp, its late arrival had made the second build start again from the floorplan.
+$(BUILD)/2_floorplan.odb: $(NETLIST) $(filter $(BASE_BUILD)/%,$(OUTLINE)) \
+    $(call stamp,floorplan,flow/floorplan.tcl $(PNR_COMMON) $(SDC) $(filter-out $(BASE_BUILD)/%,$(OUTLINE)))
 	$(call openroad_stage,flow/floorplan.tcl,$(BUILD)/2_floorplan.log)
 
 $(BUILD)/3_pdn.odb: $(BUILD)/2_floorplan.odb $(call stamp,pdn,flow/pdn.tcl $(PNR_COMMON))
