@@ -12,8 +12,8 @@ check_placement -verbose
 
 # detailed route
 # The router reads the guides that global routing left in the database.
-detailed_route -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer \
-  -output_drc $::env(BUILD)/7_route_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+# The router takes its layers from set_routing_layers.
+detailed_route -output_drc $::env(BUILD)/7_route_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
 
 # routed checks
 check_antennas -report_file $::env(BUILD)/7_route_antenna.rpt
