@@ -27,6 +27,14 @@ read_slang -j $::env(THREADS) --top $top {*}$::env(RTL_FILES)
 hierarchy -check -top $top
 setattr -set keep 1 t:sg13g2_slgcp_1
 
+# register arrays
+# Arrays that are written are mapped to flops word by word before synth. Its memory passes would merge
+# the ports of a shift array and widen its words, and the flops would lose the names that sign-off's
+# RTL check pairs (run L2).
+yosys proc
+memory_collect
+memory_map r:WR_PORTS>0
+
 # generic synthesis
 synth -top $top -flatten -booth -noabc
 chformal -remove
