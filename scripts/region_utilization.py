@@ -17,8 +17,10 @@ def main():
     del areas["keepout"]
 
     row_boxes = [box(row.getBBox()) for row in block.getRows()]
+    # fill cells are room, not use
     cell_boxes = [box(inst.getBBox()) for inst in block.getInsts()
-                  if not inst.getMaster().isBlock() and inst.isPlaced()]
+                  if not inst.getMaster().isBlock() and inst.isPlaced()
+                  and inst.getMaster().getType() != "CORE_SPACER"]
     if not cell_boxes:
         sys.exit("error: no placed standard cells")
 
