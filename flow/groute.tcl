@@ -13,8 +13,23 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 set_global_routing_layer_adjustment Metal2 $groute_adjustment_metal2
 set_global_routing_layer_adjustment Metal3 $groute_adjustment_metal3
 set_global_routing_layer_adjustment Metal4-$max_routing_layer $groute_adjustment_upper
-global_route -congestion_iterations $groute_congestion_iterations \
+# Overflow left after the router's iterations is reported and handed on: repair reroutes the nets it
+# changes, and detailed routing, whose violation count judges the stage, sees the real pin shapes. The
+# final revision's first route left single wires in gcells of zero capacity over the SRAMs' pin rows,
+# beside the pins (run R8).
+global_route -congestion_iterations $groute_congestion_iterations -allow_congestion \
   -congestion_report_file $::env(BUILD)/6_groute_congestion.rpt -verbose
+proc overflow_count {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set file [open $report]
+  set count [regexp -all -line {^violation type} [read $file]]
+  close $file
+  return $count
+}
+set overflow [overflow_count $::env(BUILD)/6_groute_congestion.rpt]
+puts "global route: $overflow congested edges"
 
 # timing on global routes
 estimate_parasitics -global_routing
@@ -32,7 +47,8 @@ repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 source [file dirname [info script]]/channel_nets.tcl
 separate_channels $channel_buffer channel_buffer_groute
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(BUILD)/6_groute_congestion_repair.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/6_groute_congestion_repair.rpt
+puts "global route after repair: [overflow_count $::env(BUILD)/6_groute_congestion_repair.rpt] congested edges"
 
 # antennas
 # Diodes only: a jumper lifts a wire one layer, and beside a macro that layer can have no capacity, so
@@ -43,7 +59,7 @@ if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 20 -diode
   utl::warn FLW 53 "antenna repair stopped: $message"
   detailed_placement
   global_route -start_incremental
-  global_route -end_incremental -congestion_report_file $::env(BUILD)/6_groute_congestion_antenna.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/6_groute_congestion_antenna.rpt
 }
 check_antennas -report_file $::env(BUILD)/6_groute_antenna.rpt
 check_placement -verbose
