@@ -31,6 +31,10 @@ proc overflow_count {report} {
 set overflow [overflow_count $::env(BUILD)/6_groute_congestion.rpt]
 puts "global route: $overflow congested edges"
 
+# Later reroutes in repair take few iterations. With the first route's 100, repair_design on the final
+# revision ran for 45 minutes on one thread without ending its first pass (run R8).
+grt::set_congestion_iterations $groute_reroute_iterations
+
 # timing on global routes
 estimate_parasitics -global_routing
 foreach corner {slow fast} {
@@ -55,7 +59,9 @@ puts "global route after repair: [overflow_count $::env(BUILD)/6_groute_congesti
 # jumpers left overflow that the reroute could not remove (GRT-0232, run R6).
 # Should the diodes' reroute still stop on congestion, the stage goes on without the diodes of that
 # round, and check_antennas reports what is left, here and after detailed routing.
-if {[catch {repair_antennas $antenna_diode -iterations 5 -ratio_margin 20 -diode_only} message]} {
+# One round only: the reroute after the second round's diodes ran for over 30 minutes on one thread
+# (run R8). What is left is repaired on the detailed routes, in the ECO stage.
+if {[catch {repair_antennas $antenna_diode -iterations 1 -ratio_margin 20 -diode_only} message]} {
   utl::warn FLW 53 "antenna repair stopped: $message"
   detailed_placement
   global_route -start_incremental

@@ -9,15 +9,19 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(call stamp,groute,flow/groute.tcl $(
 $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb $(call stamp,route,flow/route.tcl $(PNR_COMMON) $(SDC))
 	$(call openroad_stage,flow/route.tcl,$(BUILD)/7_route.log)
 
-$(BUILD)/final.gds: $(BUILD)/7_route.odb $(call stamp,final,flow/final.tcl $(PNR_COMMON))
+$(BUILD)/8_eco.odb: $(BUILD)/7_route.odb $(call stamp,eco,flow/eco.tcl $(PNR_COMMON) $(SDC))
+	$(call openroad_stage,flow/eco.tcl,$(BUILD)/8_eco.log)
+
+$(BUILD)/final.gds: $(BUILD)/8_eco.odb $(call stamp,final,flow/final.tcl $(PNR_COMMON))
 	$(call openroad_stage,flow/final.tcl,$(BUILD)/final.log)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 
-.PHONY: cts groute route final clock_report cts_sta groute_sta route_sta
+.PHONY: cts groute route eco final clock_report cts_sta groute_sta route_sta
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/8_eco.odb
 final: $(BUILD)/final.gds
 
 # insertion and skew by clock, and for the port registers
@@ -26,3 +30,10 @@ clock_report: $(BUILD)/5_cts.odb
 
 cts_sta groute_sta route_sta: %_sta:
 	STA_INPUT=$(firstword $(wildcard $(BUILD)/*_$*.odb)) $(OPENROAD) -no_init -no_splash -exit flow/sta_report.tcl </dev/null
+
+# picture of the final layout's metals
+$(BUILD)/final.png: $(BUILD)/final.gds scripts/gds_picture.py
+	$(PYTHON_EXE) scripts/gds_picture.py $< $@
+
+.PHONY: final_picture
+final_picture: $(BUILD)/final.png

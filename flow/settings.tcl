@@ -48,6 +48,7 @@ set groute_adjustment_metal2 0.45
 set groute_adjustment_metal3 0.25
 set groute_adjustment_upper 0.1
 set groute_congestion_iterations 100
+set groute_reroute_iterations 10
 set antenna_diode sg13g2_antennanp
 
 # detailed routing and fill

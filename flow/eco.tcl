@@ -1,0 +1,187 @@
+source [file dirname [info script]]/common.tcl
+set ::clock_tree_built 1
+load_checkpoint $::env(BUILD)/7_route.odb
+
+# Hold is repaired to the margin of global routing, since the router's extraction and sign-off's
+# differ by a few tens of picoseconds.
+set eco_hold_target $hold_margin
+
+# parasitics of the routed database, from the SPEF that the routing stage wrote
+# Extraction drops the router's patches. Run in this session ahead of detailed routing, it left wires
+# that the router refused (DRT-1010, run R8).
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/7_route.spef
+}
+set block [ord::get_db_block]
+
+# worst slack over both corners, in ns
+proc worst_slack {side} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    set worst [expr {min($worst, [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $side]])}]
+  }
+  return $worst
+}
+# Incremental routes on the routed database mark guides congested where overflow is left, and the
+# detailed router then refuses every guide (DRT-0352, run R8). Such guides are written again unmarked,
+# as global routing with -allow_congestion writes them.
+proc unmark_congested_guides {} {
+  set congested {}
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend congested $guide
+      }
+    }
+  }
+  foreach guide $congested {
+    set copy [odb::dbGuide_create [$guide getNet] [$guide getLayer] [$guide getViaLayer] [$guide getBox] 0]
+    $copy setIsJumper [$guide isJumper]
+    $copy setIsConnectedToTerm [$guide isConnectedToTerm]
+    odb::dbGuide_destroy $guide
+  }
+  return [llength $congested]
+}
+
+set setup_before [worst_slack max]
+set hold_before [worst_slack min]
+check_antennas -report_file $::env(BUILD)/8_eco_antenna_before.rpt
+set antennas_before [ant::antenna_violation_count]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna violations" $setup_before $hold_before \
+  $antennas_before]
+
+if {$setup_before >= 0.0 && $hold_before >= $eco_hold_target && $antennas_before == 0} {
+  puts "eco: no miss, routed database passes through"
+  write_checkpoint $::env(BUILD)/8_eco.odb
+  exit
+}
+
+# cells before the repair: master and place
+# Cells that were there before keep their place, locked around legalization, so that only new and
+# resized cells move. Nets whose pins changed lose their wires, and the detailed router keeps the rest.
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+# the global router's layers and adjustments as in global routing
+set_routing_layers -signal $min_routing_layer-$supply_pin_layer
+set_global_routing_layer_adjustment $supply_pin_layer 1.0
+set_global_routing_layer_adjustment Metal2 $groute_adjustment_metal2
+set_global_routing_layer_adjustment Metal3 $groute_adjustment_metal3
+set_global_routing_layer_adjustment Metal4-$max_routing_layer $groute_adjustment_upper
+set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
+grt::set_congestion_iterations $groute_reroute_iterations
+global_route -start_incremental -allow_congestion
+
+# Nets that cross between channels can run round through the spine when the corridor is full, and
+# arrive with half a picofarad or more (run R8), so their drivers are repaired for load first.
+repair_design
+if {$setup_before < 0.0} {
+  repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffer_removal
+}
+repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 2
+
+# resized cells move too, since a larger cell can overlap its locked neighbours
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $before $name] &&
+      [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# nets whose pins changed: new or resized cells, or cells that moved
+set touched [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+# nets whose last pin went away with a removed cell
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+    dict set touched [$net getName] $net
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: $changed cells new, resized or moved; [dict size $touched] nets rerouted"
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/8_eco_congestion.rpt
+puts "eco: [unmark_congested_guides] congested guides unmarked"
+
+# fill and detailed route
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
+# The router takes its layers from set_routing_layers.
+detailed_route -output_drc $::env(BUILD)/8_eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+check_antennas -report_file $::env(BUILD)/8_eco_antenna.rpt
+
+# antennas of the detailed routes
+# Detailed routes break antenna rules that global routes did not (22 nets in run R8). Diodes go in
+# where the fill gives up room, and the router joins them.
+set round 0
+while {[ant::antenna_violation_count] > 0 && $round < 3} {
+  remove_fillers
+  repair_antennas $antenna_diode -iterations 1 -diode_only
+  puts "eco: [unmark_congested_guides] congested guides unmarked"
+  filler_placement $fill_cells
+  global_connect
+  check_placement -verbose
+  detailed_route -output_drc $::env(BUILD)/8_eco_drc.rpt -droute_end_iter $droute_end_iteration -verbose 1
+  check_antennas -report_file $::env(BUILD)/8_eco_antenna.rpt
+  incr round
+}
+
+set drc_count 0
+if {[file exists $::env(BUILD)/8_eco_drc.rpt]} {
+  set report [open $::env(BUILD)/8_eco_drc.rpt]
+  set drc_count [regexp -all -line {^violation type} [read $report]]
+  close $report
+}
+puts "eco detailed route: $drc_count violations"
+write_checkpoint $::env(BUILD)/8_eco.odb
+
+# timing after the ECO
+define_process_corner -ext_model_index 0 $::platform_dir/rcx_patterns.rules
+extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+write_spef $::env(BUILD)/8_eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(BUILD)/8_eco.spef
+}
+foreach corner {slow fast} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -format slack_only -digits 3
+  report_checks -path_delay min -scenes $corner -format slack_only -digits 3
+}
+foreach corner {slow fast} {
+  set scene [sta::find_scene $corner]
+  puts [format "tns %s %.3f" $corner [sta::time_sta_ui [sta::total_negative_slack_scene_cmd $scene max]]]
+}

@@ -2,9 +2,9 @@
 
 Kinoite-RSMP is the reference-alignment resampler of a wafer and mask inspection ASIC, one channel of eight. It takes reference raster lines of a 200-pixel stripe, cuts them into 32x32 tiles that overlap by 8 pixels, shifts each tile by its sub-pixel offset in the frequency domain (a 32-point transform of rows and columns, a phase ramp, and the inverse transform), and delivers the aligned raster at 8.4 bits a pixel. It is a flat block in IHP SG13G2 at 120 MHz with twelve 512x64 SRAMs. The final revision (`kinoite_rsmp_blur`) adds blur matching, a 16-entry radial gain table written over AXI4-Lite, in the same outline.
 
-![placed base revision](runs/layout_place.png)
+![routed base revision, run R8](runs/layout_route_r8.png)
 
-The block is not signed off. Both revisions are placed at their targets' clock, and the base revision is taken through its clock tree into global routing, which still overflows; detailed routing and the full sign-off run are the next work (see Status and `signoff/pending`).
+The block is not signed off. The base revision has been routed, streamed to GDS and taken through a full sign-off run (run R8): DRC and LVS are clean and IR drop is within its limit, while setup at the slow corner, hold, antennas and slew and load limits still fail. The final revision is placed in the same outline but not routed (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -22,32 +22,42 @@ Figures of the base revision unless stated, from the run named in each row (reco
 | setup at the slow corner, placed, 8.333 ns | slack at least -0.42 ns at this stage | -0.036 ns base, +0.023 ns final | P3 |
 | setup and hold after the clock tree, placement parasitics | slack at least 0 | setup +0.128 ns (slow), hold +0.116 ns (slow), -0.087 ns (fast); final revision -0.096, +0.063, +0.039 ns | R6 |
 | core clock insertion, slow corner | about 2.3 ns (plan) | 4.35 to 4.40 ns mean by region (R5); 4.07 ns mean with 0.57 ns skew in R4 | R4, R5 |
-| global-route overflow | 0 | 0 on the first route of the base revision, then the antenna repair's reroute overflows; 5 for the final revision | R6 |
-| setup and hold, every mode and corner, routed | slack at least 0 | not run | |
-| static IR drop per rail | at most 3% | not run | |
+| global-route overflow | 0 | 0 for the base revision, before and after repair and antenna repair; 24 congested edges for the final revision | R7, R8 |
+| setup, every mode and corner, routed | slack at least 0 | func slow -5.187 ns, typ +0.458, fast +2.650; shift slow +0.094 ns; after the ECO stage -1.071 ns (func slow, flow's extraction) | R8 |
+| hold, every mode and corner, routed | slack at least 0 | -0.055 ns slow, -0.029 typ, -0.091 fast (both modes); after the ECO stage +0.098 slow, -0.024 fast (flow's extraction) | R8 |
+| static IR drop per rail | at most 3% | VDD 0.92% (11.1 mV), VSS 0.18% (2.2 mV) | R8 |
+| power, bench workload, typical corner | | 99.0 mW (clock 27.7 mW, SRAMs 15.8 mW) | R8 |
+| DRC and LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | R8 |
+| routed antenna violations | 0 | 22 nets before the ECO stage, 0 after it | R8 |
 | accuracy against the double-precision tiled method | a quarter step rms (plan) | 0.72 steps rms at W = 14 | model figures |
 
 ## Status
+
+The RTL is frozen at commit 1a0b681, the last commit that changed `rtl/`, `tb/` or the design files: the first full sign-off run (R8) called for no RTL change. The outline that the freeze fixes is in `flow/outline.tcl`: 2305.44 x 1537.02 um (3.544 mm2), derived from the base revision's standard-cell area of 777,314 um2 at 49.7% planned utilization. A later change of synthesis alone (run L2) keeps that outline.
 
 Closed in this state:
 
 - Specification, interface and review table in `doc/`, and a bit-accurate model in `model/` that writes the testbench cases.
 - Full RTL of both revisions; the testbench passes all runs of both (`signoff run ... --only lock,design,bench`), with line and branch coverage and mutants within their bars.
-- Synthesis, floorplan, power grid, scan replacement and stitching, and placement, driven by make, for both revisions.
+- Synthesis, floorplan, power grid, scan replacement and stitching, placement, clock tree, global and detailed routing, a timing and antenna ECO stage on the routed database, and the GDS, driven by make.
 - A shift through all 24 scan chains of the placed netlist (`scripts/scan_shift.sh`) and a four-state reset check of it in Icarus (`scripts/xcheck.sh`), both passing.
-- Sign-off's size, structure, crossing, gate-simulation and equivalence checks pass on the placed database of the base revision, run from a scratch copy of the configuration because the final database does not exist yet (run L1).
+- On the routed base revision of run R8, every sign-off check ran. Placement, structure, grid, parasitics, corners, macros, crossings, equivalence, constraints, clocks, exceptions, SDC, gate-level simulation, power, routing, IR drop, LVS and DRC passed. Antennas, electrical limits, slack, the RTL check and the run record failed.
 
 Open:
 
+- Setup at the slow corner misses by 5.19 ns on the routed base revision (run R8). The worst nets join two channels and run round through the spine rather than through the 40 um corridor between the macro slots (2,834 um for 911 um of Manhattan distance). The ECO stage's buffering and sizing brought the flow's figure from -4.09 to -1.07 ns. The corridor is the floorplan's open question: 80 um filled the channels (run R6), 40 um leaves these detours.
+- Hold misses by up to 0.091 ns at the fast corner before the ECO stage and by 0.024 ns after it, in the flow's own timing (run R8).
+- The reset tree misses recovery by 0.84 ns at the slow corner before the ECO stage, and meets it after (run R8).
+- Sign-off's RTL check failed on 1,318 registers without a partner, because synthesis merged and widened register arrays (run L2). Synthesis now maps written arrays to flops first, and on the synthesized netlist the check then passes; a layout from that netlist has not completed sign-off.
+- The final revision's first global route leaves 24 congested edges, and its repair did not finish (run R8). It is placed in the frozen outline (spine 67.9%, channel 1 67.6%, channel 2 73.9%, channel 3 70.7%, core 69.0%) with setup +0.130 ns and hold -0.468 ns at the slow corner on ideal clocks, before its tree.
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate (42,564 logic cells at 14 bits against 31,000, after the register stages that timing needed), so the outline is larger than the plan's 2140 x 1427 um.
-- Global routing of the base revision is complete (run R7): no overflow on the first route or after repair, and no antenna violation after diode-only repair, in the 40 um corridor floorplan. Setup on global routes after repair is -0.676 ns at the slow corner, hold -0.046 ns at the fast corner. Detailed routing, parasitic extraction, power, IR drop, DRC and LVS have not been run, and none of sign-off's layout, timing or deck checks has a result yet. Each stands in `signoff/pending`. The final revision has not been routed in the 40 um floorplan.
-- Core clock insertion is about 4.4 ns against the planned 2.3 ns, and the SRAMs' clock lead was 0.93 ns against 1.1 ns at the slow corner (run R4). After the tree, hold misses by 0.087 ns at the fast corner (base) and setup by 0.096 ns at the slow corner (final revision), run R6.
-- The corridor is back at 40 um (run R7): the 80 um corridor of run R6 filled the spine and channels (final revision after the tree: channel 3 at 86.5%). Base utilization after placement at 40 um: spine 64.5%, core 64.5% (R7).
-- The RTL is not frozen, because routing and sign-off, which the freeze follows, have not been reached.
+- Core clock arrival is 4.12 ns at the slow corner against the planned 2.3 ns, with 0.55 ns of skew (run R8).
 - The spine of the final revision is above the plan's 60% (runs P3, P4 and R6).
 - Synthesis merges the identical pin registers of macros that share a bus, so one set of registers drives macros in two channels. Keeping them apart costs 628 flops and did not reduce the global-route overflow by itself (run R3).
-- Sign-off's RTL-to-netlist check fails on 1,318 registers without a partner; the cause is open (run L1).
+- The SRAM abstract has no antenna values, so nets into and out of the SRAMs can break the antenna rule in the GDS while `check_antennas` and sign-off pass. Diodes beside each SRAM pin, as the kit's notes advise, are not placed, and no stricter antenna deck has been run.
+- The VSS stripes and rails reach up to 0.6 um below the die (GRT-0041).
+- The hand-off views' timing model covers func mode only.
 
 The design is one flat level, so the flat timing of a hierarchy does not apply.
 
@@ -67,7 +77,8 @@ The test command is `make ci` (CI runs it through `.ci/run`). It checks the mode
 | `scripts/column_chain.sh` | column-chain latency |
 | `scripts/scan_shift.sh build/kinoite_rsmp` | shift through every scan chain of the placed netlist |
 | `make xcheck DESIGN=...` | four-state reset check of the placed netlist |
-| `make cts groute route final DESIGN=...` | clock tree, global and detailed routing, final database and GDS |
+| `make cts groute route eco final DESIGN=...` | clock tree, global and detailed routing, timing and antenna ECO on the routed database, final database and GDS |
+| `make final_picture DESIGN=...` | picture of the final layout's metals (`build/DESIGN/final.png`) |
 | `make clock_report DESIGN=...` | insertion and skew by clock and for the port registers |
 | `make views DESIGN=...` | hand-off views of the final layout: GDS, LEF, netlists, SDC, SPEF, Liberty per corner |
 | `make signoff` | rebuilds both revisions to GDS, runs `signoff run` on both and the project's own checks |
