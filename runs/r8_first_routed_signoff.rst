@@ -81,6 +81,45 @@ Each attempt ran ``flow/eco.tcl`` on this run's routed database and stopped:
 
 The setup repair reported that it could not mend every endpoint (RSZ-0062). The paths that remain were not read in this run.
 
+Sign-off after the ECO stage
+----------------------------
+The ECO stage's database went through ``flow/final.tcl`` and a second full ``signoff run`` in the same way (``files.synth`` was the netlist of run L2 by then, and ``equiv`` passed against it)::
+
+    pass but for the pending row: antenna (0 nets), drc (0 markers), lvs, ir, power, routing and the rest
+    OPEN  slack        setup -1.713 ns (func, slow), 29 endpoints, by 10.54 ns in all; every other
+                       mode, corner and check passes: hold +0.0098 ns (fast), recovery +0.152 ns (slow)
+    OPEN  electrical   slow corner: 92 slew and 67 capacitance pins over; 51 ports without a buffer
+    OPEN  rtl          as before (the layout's netlist predates run L2)
+
+.. list-table:: Slack in ns by mode and corner after the ECO stage (sign-off)
+   :header-rows: 1
+
+   * - mode
+     - setup slow
+     - setup typ
+     - setup fast
+     - hold slow
+     - hold typ
+     - hold fast
+   * - func
+     - -1.713
+     - +1.684
+     - +2.659
+     - +0.093
+     - +0.061
+     - +0.010
+   * - shift
+     - +4.572
+     - +6.110
+     - +6.969
+     - +0.093
+     - +0.061
+     - +0.010
+
+Power 99.09 mW; IR drop 0.90% on VDD (10.8 mV) and 0.17% on VSS (2.0 mV); clock skew 0.56 ns; 61,581 placed cells with 1,022,959 um² of cell area.
+
+The port-buffer item of ``electrical`` failed in both runs (52 ports before the ECO stage, 51 after it). The flow places no buffer between a port and its logic.
+
 Final revision
 --------------
 The final revision's first global route left 24 congested edges, 23 of them single wires on edges of zero capacity at the SRAM pin rows, and one in channel 2 (26 wires for 25 tracks). With the overflow handed on, its ``repair_design`` ran for 45 minutes on one thread without finishing its first pass, and the run was stopped. It was not routed.

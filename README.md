@@ -4,7 +4,7 @@ Kinoite-RSMP is the reference-alignment resampler of a wafer and mask inspection
 
 ![routed base revision, run R8](runs/layout_route_r8.png)
 
-The block is not signed off. The base revision has been routed, streamed to GDS and taken through a full sign-off run (run R8): DRC and LVS are clean and IR drop is within its limit, while setup at the slow corner, hold, antennas and slew and load limits still fail. The final revision is placed in the same outline but not routed (see Status and `signoff/pending`).
+The block is not signed off. The base revision has been routed, streamed to GDS and taken through a full sign-off run (run R8): after the ECO stage DRC, LVS, antennas, hold in every mode and corner and IR drop pass, while setup in func mode at the slow corner, the slew, load and port-buffer limits and the RTL check still fail. The final revision is placed in the same outline but not routed (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -23,10 +23,10 @@ Figures of the base revision unless stated, from the run named in each row (reco
 | setup and hold after the clock tree, placement parasitics | slack at least 0 | setup +0.128 ns (slow), hold +0.116 ns (slow), -0.087 ns (fast); final revision -0.096, +0.063, +0.039 ns | R6 |
 | core clock insertion, slow corner | about 2.3 ns (plan) | 4.35 to 4.40 ns mean by region (R5); 4.07 ns mean with 0.57 ns skew in R4 | R4, R5 |
 | global-route overflow | 0 | 0 for the base revision, before and after repair and antenna repair; 24 congested edges for the final revision | R7, R8 |
-| setup, every mode and corner, routed | slack at least 0 | func slow -5.187 ns, typ +0.458, fast +2.650; shift slow +0.094 ns; after the ECO stage -1.071 ns (func slow, flow's extraction) | R8 |
-| hold, every mode and corner, routed | slack at least 0 | -0.055 ns slow, -0.029 typ, -0.091 fast (both modes); after the ECO stage +0.098 slow, -0.024 fast (flow's extraction) | R8 |
-| static IR drop per rail | at most 3% | VDD 0.92% (11.1 mV), VSS 0.18% (2.2 mV) | R8 |
-| power, bench workload, typical corner | | 99.0 mW (clock 27.7 mW, SRAMs 15.8 mW) | R8 |
+| setup, every mode and corner, routed | slack at least 0 | after the ECO stage: func slow -1.713 ns (29 endpoints), typ +1.684, fast +2.659; shift +4.572 ns and more. Before it: func slow -5.187 ns | R8 |
+| hold, every mode and corner, routed | slack at least 0 | after the ECO stage: +0.093 ns slow, +0.061 typ, +0.010 fast (both modes). Before it: -0.091 ns fast | R8 |
+| static IR drop per rail | at most 3% | VDD 0.90% (10.8 mV), VSS 0.17% (2.0 mV) | R8 |
+| power, bench workload, typical corner | | 99.1 mW (before the ECO stage: clock 27.7 mW, SRAMs 15.8 mW) | R8 |
 | DRC and LVS | clean | 0 markers; LVS clean with the SRAMs as black boxes | R8 |
 | routed antenna violations | 0 | 22 nets before the ECO stage, 0 after it | R8 |
 | accuracy against the double-precision tiled method | a quarter step rms (plan) | 0.72 steps rms at W = 14 | model figures |
@@ -41,13 +41,13 @@ Closed in this state:
 - Full RTL of both revisions; the testbench passes all runs of both (`signoff run ... --only lock,design,bench`), with line and branch coverage and mutants within their bars.
 - Synthesis, floorplan, power grid, scan replacement and stitching, placement, clock tree, global and detailed routing, a timing and antenna ECO stage on the routed database, and the GDS, driven by make.
 - A shift through all 24 scan chains of the placed netlist (`scripts/scan_shift.sh`) and a four-state reset check of it in Icarus (`scripts/xcheck.sh`), both passing.
-- On the routed base revision of run R8, every sign-off check ran. Placement, structure, grid, parasitics, corners, macros, crossings, equivalence, constraints, clocks, exceptions, SDC, gate-level simulation, power, routing, IR drop, LVS and DRC passed. Antennas, electrical limits, slack, the RTL check and the run record failed.
+- On the routed base revision of run R8, every sign-off check ran. Placement, structure, grid, parasitics, corners, macros, crossings, equivalence, constraints, clocks, exceptions, SDC, gate-level simulation, power, routing, IR drop, LVS and DRC passed. Antennas, electrical limits, slack, the RTL check and the run record failed; after the ECO stage, antennas passed too.
 
 Open:
 
-- Setup at the slow corner misses by 5.19 ns on the routed base revision (run R8). The worst nets join two channels and run round through the spine rather than through the 40 um corridor between the macro slots (2,834 um for 911 um of Manhattan distance). The ECO stage's buffering and sizing brought the flow's figure from -4.09 to -1.07 ns. The corridor is the floorplan's open question: 80 um filled the channels (run R6), 40 um leaves these detours.
-- Hold misses by up to 0.091 ns at the fast corner before the ECO stage and by 0.024 ns after it, in the flow's own timing (run R8).
-- The reset tree misses recovery by 0.84 ns at the slow corner before the ECO stage, and meets it after (run R8).
+- Setup in func mode at the slow corner misses by 1.71 ns after the ECO stage (5.19 ns before it) on the routed base revision (run R8). The worst nets join two channels and run round through the spine rather than through the 40 um corridor between the macro slots (2,834 um for 911 um of Manhattan distance). The same nets break the slew and load limits (92 and 67 pins at the slow corner). The corridor is the floorplan's open question: 80 um filled the channels (run R6), 40 um leaves these detours.
+- Hold and recovery pass in every mode and corner after the ECO stage, hold with 0.010 ns to spare at the fast corner (run R8).
+- 51 ports meet logic with no buffer between, since the flow inserts no port buffers (sign-off's electrical check, run R8).
 - Sign-off's RTL check failed on 1,318 registers without a partner, because synthesis merged and widened register arrays (run L2). Synthesis now maps written arrays to flops first, and on the synthesized netlist the check then passes; a layout from that netlist has not completed sign-off.
 - The final revision's first global route leaves 24 congested edges, and its repair did not finish (run R8). It is placed in the frozen outline (spine 67.9%, channel 1 67.6%, channel 2 73.9%, channel 3 70.7%, core 69.0%) with setup +0.130 ns and hold -0.468 ns at the slow corner on ideal clocks, before its tree.
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
