@@ -97,7 +97,17 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus PLACED
   }
 }
-detailed_placement
+# Where a resized cell finds no room between locked neighbours (two flops beside an SRAM in run R9),
+# legalization is repeated with every cell free; cells that it moves are rerouted like the rest.
+if {[catch {detailed_placement} message]} {
+  utl::warn FLW 55 "legalization with the old cells locked failed, repeated with every cell free"
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
