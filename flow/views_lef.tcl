@@ -66,6 +66,9 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# One decoder serves every net: on a routed database, one created and deleted for each net ended in a
+# double free (run R8).
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -78,7 +81,6 @@ foreach net [$block getNets] {
   if {$wire eq "NULL"} continue
   # Tcl has no shape iterator, so the wire's points are read instead. The corner reaches the die's
   # edge, so a segment that enters it has an end point inside.
-  set decoder [odb::dbWireDecoder]
   $decoder begin $wire
   while {[set code [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
     if {$code != $odb::dbWireDecoder_POINT && $code != $odb::dbWireDecoder_POINT_EXT} continue
@@ -88,7 +90,6 @@ foreach net [$block getNets] {
       utl::error FLW 75 "wire of [$net getName] lies in the keep-out on $layer"
     }
   }
-  odb::delete_dbWireDecoder $decoder
 }
 
 # obstruction rewrite

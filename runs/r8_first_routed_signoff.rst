@@ -120,6 +120,10 @@ Power 99.09 mW; IR drop 0.90% on VDD (10.8 mV) and 0.17% on VSS (2.0 mV); clock 
 
 The port-buffer item of ``electrical`` failed in both runs (52 ports before the ECO stage, 51 after it). The flow places no buffer between a port and its logic.
 
+Views and project checks on the routed database
+-----------------------------------------------
+``make views_lef views_netlist views_sdc views_spef views_lib`` on the ECO stage's final database (its copy given as ``VIEWS_INPUT``) wrote the LEF abstract with the keep-out opened, the netlists, both modes' SDC, the SPEF and a Liberty model for each corner, each in its own session. The LEF writer first crashed with a double free in its keep-out scan of the routed wires, where it created and deleted a wire decoder for each net; with one decoder for all nets it took 10 s. ``scripts/xcheck.sh`` on the view's netlist passed (98 s of simulation). The scan shift was not run on this layout, since its placement's chain list had been overwritten by run R9's build, and ``make signoff`` was not run end to end.
+
 Final revision
 --------------
 The final revision's first global route left 24 congested edges, 23 of them single wires on edges of zero capacity at the SRAM pin rows, and one in channel 2 (26 wires for 25 tracks). With the overflow handed on, its ``repair_design`` ran for 45 minutes on one thread without finishing its first pass, and the run was stopped. It was not routed.
