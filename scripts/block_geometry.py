@@ -37,15 +37,38 @@ def macros(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
-def regions(block, outline):
-    dbu = block.getDbUnitsPerMicron()
+def cell_regions(block):
     die = box(block.getDieArea())
     macro_boxes = [box(inst.getBBox()) for inst in macros(block)]
     array_east = max(b[2] for b in macro_boxes)
     row_spans = sorted({(b[1], b[3]) for b in macro_boxes})
-    keepout = (die[2] - round(float(outline["keepout_width"]) * dbu),
-               die[3] - round(float(outline["keepout_height"]) * dbu), die[2], die[3])
-    found = {"spine": (array_east, die[1], die[2], die[3]), "keepout": keepout}
+    found = {"spine": (array_east, die[1], die[2], die[3])}
     for number, (south, north) in enumerate(zip(row_spans[0::2], row_spans[1::2]), start=1):
         found[f"channel{number}"] = (die[0], south[1], array_east, north[0])
     return found
+
+
+def regions(block, outline):
+    dbu = block.getDbUnitsPerMicron()
+    die = box(block.getDieArea())
+    keepout = (die[2] - round(float(outline["keepout_width"]) * dbu),
+               die[3] - round(float(outline["keepout_height"]) * dbu), die[2], die[3])
+    cells = cell_regions(block)
+    found = {"spine": cells.pop("spine"), "keepout": keepout}
+    found.update(cells)
+    return found
+
+
+def keepout_blockage(block):
+    die = box(block.getDieArea())
+    corner = [box(blockage.getBBox()) for blockage in block.getBlockages()
+              if box(blockage.getBBox())[2:] == die[2:]]
+    return max(corner, key=lambda rect: overlap_area(rect, die), default=None)
+
+
+def corridor(block):
+    macro_boxes = [box(inst.getBBox()) for inst in macros(block)]
+    west_slot = min(b[0] for b in macro_boxes)
+    west_east_edge = max(b[2] for b in macro_boxes if b[0] == west_slot)
+    east_west_edge = min(b[0] for b in macro_boxes if b[0] != west_slot)
+    return (west_east_edge, min(b[1] for b in macro_boxes), east_west_edge, max(b[3] for b in macro_boxes))

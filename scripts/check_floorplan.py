@@ -5,7 +5,7 @@ import tomllib
 
 import odb
 
-from block_geometry import box, load_block, macros, read_tcl_settings, regions
+from block_geometry import box, load_block, macros, overlap_area, read_tcl_settings, regions
 
 # rows from the south: orientation, west slot, east slot
 PLANNED_ROWS = [
@@ -21,6 +21,8 @@ ARRAY_WIDTH_MARGIN = 5.0
 RATIO_TOLERANCE = 0.01
 UTILIZATION_TOLERANCE = 3.0
 CLOCK_PIN_TOLERANCE = 0.15
+KEEPOUT_TOLERANCE = 0.48
+LISTED_SHAPES = 3
 
 misses = []
 
@@ -45,6 +47,32 @@ def pin_side(pin, die):
     if pin[3] >= die[3]:
         return "north"
     return "inside"
+
+
+def microns(rect, dbu):
+    return "({:.2f}, {:.2f}) to ({:.2f}, {:.2f}) um".format(*(value / dbu for value in rect))
+
+
+def contains(outer, inner):
+    return (outer[0] <= inner[0] and outer[1] <= inner[1]
+            and inner[2] <= outer[2] and inner[3] <= outer[3])
+
+
+def shape_layer(shape):
+    if shape.isVia():
+        via = shape.getTechVia() or shape.getBlockVia()
+        return via.getName()
+    return shape.getTechLayer().getName()
+
+
+def wire_shapes(wire):
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    path_shape = odb.dbWirePathShape()
+    while paths.getNextPath(path):
+        while paths.getNextShape(path_shape):
+            yield path_shape.shape
 
 
 def clock_port(iterm):
@@ -138,6 +166,30 @@ def main():
         if not any(obstruction.getBBox().getTechLayer().getName() == layer_name
                    and covers_keepout(box(obstruction.getBBox())) for obstruction in block.getObstructions()):
             miss(f"no {layer_name} routing blockage over the keep-out")
+
+    # keep-out blockages against a fifth of the width by a quarter of the height
+    tolerance = round(KEEPOUT_TOLERANCE * dbu)
+    required = (die[2] - round((die[2] - die[0]) * float(settings["keepout_width_fraction"])),
+                die[3] - round((die[3] - die[1]) * float(settings["keepout_height_fraction"])),
+                die[2], die[3])
+    required_size = f"{(required[2] - required[0]) / dbu:.2f} x {(required[3] - required[1]) / dbu:.2f} um"
+
+    def check_keepout_blockage(name, rects):
+        rect = max(rects, key=lambda rect: overlap_area(rect, required), default=None)
+        if rect is None or overlap_area(rect, required) == 0:
+            miss(f"no {name} in the north-east {required_size} of the die")
+        elif abs(rect[2] - die[2]) > tolerance or abs(rect[3] - die[3]) > tolerance:
+            miss(f"{name} {microns(rect, dbu)} is not in the north-east corner of the die")
+        elif rect[0] > required[0] + tolerance or rect[1] > required[1] + tolerance:
+            miss(f"{name} {microns(rect, dbu)} is smaller than the north-east {required_size} "
+                 f"from {microns(required, dbu)}")
+
+    check_keepout_blockage("placement blockage", [box(blockage.getBBox()) for blockage in block.getBlockages()])
+    for layer_name in ("Metal1", "Metal2", "Metal3", "Metal4"):
+        check_keepout_blockage(f"{layer_name} routing blockage",
+                               [box(obstruction.getBBox()) for obstruction in block.getObstructions()
+                                if obstruction.getBBox().getTechLayer().getName() == layer_name])
+
     for inst in block.getInsts():
         if inst.isPlaced() and inside_keepout(box(inst.getBBox())):
             miss(f"instance {inst.getName()} in the keep-out")
@@ -239,6 +291,44 @@ def main():
                 miss(f"port {name} is west of the spine")
             if name in ("clk", "ctrl_clk") and abs((pin[0] + pin[2]) / 2 - spine_middle) > CLOCK_PIN_TOLERANCE * spine_width:
                 miss(f"clock port {name} is not near the middle of the spine")
+
+    # shapes outside the die
+    outside = []
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if not contains(die, box(shape)):
+                    outside.append(("supply wire", net.getName(), shape_layer(shape), box(shape)))
+        wire = net.getWire()
+        if wire is None:
+            continue
+        for shape in wire_shapes(wire):
+            if not contains(die, box(shape.getBox())):
+                outside.append(("signal wire", net.getName(), shape_layer(shape), box(shape.getBox())))
+    for inst in block.getInsts():
+        if inst.isPlaced() and not contains(die, box(inst.getBBox())):
+            outside.append(("instance", inst.getName(), inst.getMaster().getName(), box(inst.getBBox())))
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for shape in pin.getBoxes():
+                if not contains(die, box(shape)):
+                    outside.append(("pin", bterm.getName(), shape.getTechLayer().getName(), box(shape)))
+    for blockage in block.getBlockages():
+        if not contains(die, box(blockage.getBBox())):
+            outside.append(("placement blockage", "", "", box(blockage.getBBox())))
+    for obstruction in block.getObstructions():
+        if not contains(die, box(obstruction.getBBox())):
+            outside.append(("routing blockage", "", obstruction.getBBox().getTechLayer().getName(),
+                            box(obstruction.getBBox())))
+    if outside:
+        kinds = {}
+        for shape in outside:
+            kinds.setdefault(shape[0], []).append(shape)
+        counts = ", ".join(f"{len(shapes)} {kind}" for kind, shapes in kinds.items())
+        miss(f"{len(outside)} shapes lie outside the die {microns(die, dbu)}: {counts}")
+        for shapes in kinds.values():
+            for kind, owner, layer, rect in shapes[:LISTED_SHAPES]:
+                print("    " + " ".join(word for word in (kind, owner, layer, microns(rect, dbu)) if word))
 
     # scan flops and chains
     flops = {"clk": 0, "ctrl_clk": 0}
