@@ -1,7 +1,70 @@
 import argparse
+import re
 import sys
 
-from block_geometry import box, load_block, overlap_area, read_tcl_settings, regions
+from block_geometry import box, load_block, macros, overlap_area, read_tcl_settings, regions
+
+
+# The specification's bound on the distance from an SRAM output pin to its capture register
+CAPTURE_DISTANCE_LIMIT_UM = 100.0
+PASS_THROUGH = re.compile(r"^sg13g2_(buf|dlygate)")
+
+
+def pin_centre(iterm):
+    rect = iterm.getBBox()
+    return (rect.xMin() + rect.xMax()) / 2, (rect.yMin() + rect.yMax()) / 2
+
+
+def registers_from(iterm, forward):
+    # registers reached from a macro pin through buffers and delay cells only
+    found = []
+    front = [iterm.getNet()]
+    seen = set()
+    while front:
+        net = front.pop()
+        if net is None or net.getName() in seen:
+            continue
+        seen.add(net.getName())
+        for other in net.getITerms():
+            if other.getInst().getMaster().isBlock() or other.isOutputSignal() != (not forward):
+                continue
+            inst = other.getInst()
+            if inst.getMaster().isSequential():
+                found.append(other)
+            elif PASS_THROUGH.match(inst.getMaster().getName()):
+                side = [term for term in inst.getITerms()
+                        if term.getSigType() == "SIGNAL" and term.isOutputSignal() == forward]
+                front.extend(term.getNet() for term in side)
+    return found
+
+
+def pin_register_distances(block):
+    dbu = block.getDbUnitsPerMicron()
+    result = {}
+    for inst in macros(block):
+        capture = []
+        drive = []
+        unreached = []
+        for iterm in inst.getITerms():
+            name = iterm.getMTerm().getName()
+            if iterm.getNet() is None or iterm.getSigType() != "SIGNAL" or name.startswith("A_BIST"):
+                continue
+            forward = name.startswith("A_DOUT")
+            if not forward and not iterm.isInputSignal():
+                continue
+            if len(iterm.getNet().getITerms()) + len(iterm.getNet().getBTerms()) < 2:
+                continue
+            x, y = pin_centre(iterm)
+            registers = registers_from(iterm, forward)
+            if not registers:
+                # inputs may be tied or decoded; every read output must be captured
+                if forward:
+                    unreached.append(name)
+                continue
+            distance = min(abs(x - rx) + abs(y - ry) for rx, ry in map(pin_centre, registers)) / dbu
+            (capture if forward else drive).append(distance)
+        result[inst.getName().replace("\\", "")] = (capture, drive, unreached)
+    return result
 
 
 def main():
@@ -31,6 +94,22 @@ def main():
         if available == 0:
             sys.exit(f"error: region {name} has no rows")
         print(f"utilization_{name}_pct {100 * used / available:.1f}")
+
+    # SRAM pin to register, Manhattan, for read capture and for the pin registers that drive the macro
+    far = []
+    for name, (capture, drive, unreached) in sorted(pin_register_distances(block).items()):
+        if unreached:
+            far.append(f"{name}: {', '.join(unreached[:4])} reach no register through buffers alone")
+        for kind, distances in (("capture", capture), ("drive", drive)):
+            if distances:
+                print(f"pin_register_{kind} {name} max {max(distances):.1f} mean "
+                      f"{sum(distances) / len(distances):.1f} um")
+        if capture and max(capture) > CAPTURE_DISTANCE_LIMIT_UM:
+            far.append(f"{name}: capture register {max(capture):.1f} um from its pin")
+    for message in far:
+        print(f"FAIL {message}")
+    if far:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
