@@ -105,6 +105,16 @@ foreach layer {Metal1 Metal2 Metal3 Metal4} {
 # rows
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
 
+# A row on the die's edge would put its rail and the rail's via stacks to TopMetal1 up to 0.63 um
+# outside the die (run R14), where the chip's own layout begins, so such rows are taken out.
+set die [$block getDieArea]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] <= [$die yMin] || [$box yMax] >= [$die yMax]} {
+    odb::dbRow_destroy $row
+  }
+}
+
 # no rows in the corridor beside the macros, where no grid stripe would reach their rails
 set corridor_west [expr {round($macro_width * $dbu)}]
 set corridor_east [expr {round($east_slot_x * $dbu)}]
@@ -122,8 +132,8 @@ foreach row [$block getRows] {
 }
 # global placement sees no rows, so the corridor beside each macro row is blocked for it too
 foreach y $macro_row_y {
-  odb::dbBlockage_create $block $corridor_west [expr {round(($y - 5.0) * $dbu)}] \
-    $corridor_east [expr {round(($y + 191.34 + 5.0) * $dbu)}]
+  odb::dbBlockage_create $block $corridor_west [expr {max([$die yMin], round(($y - 5.0) * $dbu))}] \
+    $corridor_east [expr {min([$die yMax], round(($y + 191.34 + 5.0) * $dbu))}]
 }
 
 # cut_rows leaves rows under a placement blockage, so rows are shortened by hand to keep
