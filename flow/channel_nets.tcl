@@ -120,9 +120,12 @@ proc crossing_nets {nets {spine_counts 0} {corridor_counts 0}} {
     }
     set west [tcl::mathfunc::min {*}$xs]
     set east [tcl::mathfunc::max {*}$xs]
+    # Legalizing can push a cut's buffer out of the corridor, which is 40 um wide, so pins within half
+    # that width of it still count as reaching it (run R15).
+    set reach [expr {([lindex $::channel_corridors 0 1] - [lindex $::channel_corridors 0 0]) / 2}]
     set spanned 0
     foreach corridor $::channel_corridors {
-      if {$west <= [lindex $corridor 1] && $east >= [lindex $corridor 0]} { set spanned 1 }
+      if {$west <= [lindex $corridor 1] + $reach && $east >= [lindex $corridor 0] - $reach} { set spanned 1 }
     }
     # a net whose pins lie on both sides of a corridor can route through it
     if {$spanned && !$spine_counts && !$corridor_counts} continue
@@ -192,7 +195,14 @@ proc split_crossing_nets {nets buffer_cell prefix {kind signal}} {
       if {$region in [list array $keep] || ($region eq "spine" && $kind eq "signal")} continue
       # buffers of one channel are spread over the middle of its mouth
       set count [incr ::channel_buffer_count]
-      if {$region eq "spine" && $driver_region eq "spine"} {
+      if {$region eq "spine" && $driver_region eq "spine" && $kind eq "clock_root"} {
+        # The spine's root stands at the centre of its registers. Beside the port on the south edge its
+        # tree ran north, back south and north again (run T1).
+        set xs [lmap pin $pins {[$pin getBBox] xCenter}]
+        set ys [lmap pin $pins {[$pin getBBox] yCenter}]
+        set x [expr {[tcl::mathop::+ {*}$xs] / double([llength $xs]) / $dbu}]
+        set y [expr {[tcl::mathop::+ {*}$ys] / double([llength $ys]) / $dbu}]
+      } elseif {$region eq "spine" && $driver_region eq "spine"} {
         set driver_box [[lindex [concat [$net getBTerms] [$net getITerms]] 0] getBBox]
         set x [expr {[$driver_box xCenter] / double($dbu)}]
         set y [expr {[$driver_box yCenter] / double($dbu) + 20.0}]
@@ -200,7 +210,8 @@ proc split_crossing_nets {nets buffer_cell prefix {kind signal}} {
         # spine loads of a driver in a channel are taken at that channel's mouth
         set mouth [expr {$region eq "spine" ? $driver_region : $region}]
         lassign [lindex $channels [expr {$mouth - 1}]] south north
-        set x [expr {$array_east / double($dbu) + 6.0}]
+        # far enough into the spine that legalizing does not push the buffer back into the channel
+        set x [expr {$array_east / double($dbu) + 15.0}]
         if {$kind eq "signal"} {
           set sum 0
           foreach pin $pins { set sum [expr {$sum + [[$pin getBBox] xCenter]}] }
@@ -245,13 +256,13 @@ set ::channel_buffer_count 0
 # The last pass repairs nothing, since the resizer's buffers could join two channels again.
 proc separate_channels {buffer_cell prefix} {
   detailed_placement
-  for {set pass 0} {$pass < 4} {incr pass} {
+  for {set pass 0} {$pass < 6} {incr pass} {
     if {[llength [split_crossing_nets [signal_nets] $buffer_cell $prefix]] == 0} {
       return
     }
-    if {$pass < 3} {
+    if {$pass < 5} {
       estimate_parasitics -placement
-      repair_design
+      repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
     }
     detailed_placement
   }
@@ -265,8 +276,8 @@ proc separate_channels {buffer_cell prefix} {
   }
 }
 
-# Flops that serve one region, each as {region place}: the pin registers of each macro in its channel,
-# and the units of settings' channel_units.
+# Flops that serve one region, each as {region place}: the pin registers of each macro at its pins, and
+# the units of settings' channel_units.
 proc channel_owners {} {
   set block [ord::get_db_block]
   set regions [channel_regions]
@@ -283,7 +294,7 @@ proc channel_owners {} {
     set name [string map {\\ ""} [$inst getName]]
     set owner ""
     if {[regexp {^(.*/u_sram)/} $name -> wrapper] && [dict exists $macro_channel $wrapper]} {
-      set owner [list [dict get $macro_channel $wrapper] -]
+      set owner [list [dict get $macro_channel $wrapper] pins]
     } else {
       foreach {prefix wrapper place} $::channel_units {
         if {[string first $prefix $name] == 0} {
@@ -299,8 +310,29 @@ proc channel_owners {} {
   return $owners
 }
 
-# Moves each owned flop that global placement left outside its channel to the nearest point inside,
-# and places everything else again around the owned flops, held in place.
+# centre of the macro pins that a flop's data input or output reaches, or an empty list
+proc macro_pin_centre {inst} {
+  set xs {}
+  set ys {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [[$iterm getMTerm] getName] ni {D Q}} continue
+    foreach other [$net getITerms] {
+      if {![[[$other getInst] getMaster] isBlock]} continue
+      set box [$other getBBox]
+      lappend xs [$box xCenter]
+      lappend ys [$box yCenter]
+    }
+  }
+  if {[llength $xs] == 0} {
+    return {}
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+# Moves each owned flop that global placement left outside its channel to the nearest point inside, and
+# each pin register to the nearest point of its channel to the macro pins it serves. Everything else is
+# then placed again around the owned flops, held in place.
 proc anchor_channel_flops {density} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -314,7 +346,18 @@ proc anchor_channel_flops {density} {
     set box [$inst getBBox]
     set x_centre [expr {([$box xMin] + [$box xMax]) / 2}]
     set y_centre [expr {([$box yMin] + [$box yMax]) / 2}]
-    if {$place eq "mouth"} {
+    set centre [expr {$place eq "pins" ? [macro_pin_centre $inst] : {}}]
+    if {[llength $centre] == 2} {
+      # The read capture registers are held next to their A_DOUT pins, whose load limit is 64 fF, and
+      # the address and write registers next to the pins they drive (run R14 left A_DOUT nets of
+      # 101 fF to capture registers placed along the channel).
+      lassign $centre x y
+      lassign [lindex $channels [expr {$channel - 1}]] south north
+      set x [expr {min(max($x - [$box getDX] / 2, $margin), $array_east - $margin - [$box getDX])}]
+      set y [expr {min(max($y - [$box getDY] / 2, $south + $margin), $north - $margin - [$box getDY])}]
+      $inst setLocation $x $y
+      incr moved
+    } elseif {$place eq "mouth"} {
       lassign [lindex $channels [expr {$channel - 1}]] south north
       set y [expr {min(max([$box yMin], $south + $margin), $north - $margin - [$box getDY])}]
       $inst setLocation [expr {$array_east - $margin - [$box getDX]}] $y

@@ -23,9 +23,39 @@ proc load_checkpoint {odb} {
   read_db $odb
   read_sdc $::env(SDC)
   source $::platform_dir/setRC.tcl
+  dict for {corner layers} $::estimate_layer_rc {
+    dict for {layer rc} $layers {
+      lassign $rc resistance capacitance
+      set_layer_rc -corner $corner -layer $layer -resistance $resistance -capacitance $capacitance
+    }
+  }
+  dict for {corner kinds} $::estimate_wire_rc {
+    dict for {kind rc} $kinds {
+      lassign $rc resistance capacitance
+      set_wire_rc -corner $corner -$kind -resistance $resistance -capacitance $capacitance
+    }
+  }
 }
 
+# A net named like an instance stops every reader of the Verilog netlist and loses its nodes in a SPEF.
+# insert_buffer gives a buffer and its new net the same name when both are asked for alike, as the port
+# buffers were (input_test_mode181, run R14), so such nets are renamed before every checkpoint.
 proc write_checkpoint {odb} {
+  set block [ord::get_db_block]
+  set instance_names {}
+  foreach inst [$block getInsts] {
+    dict set instance_names [$inst getName] 1
+  }
+  set renamed 0
+  foreach net [$block getNets] {
+    if {[dict exists $instance_names [$net getName]]} {
+      $net rename [$net getName]_net
+      incr renamed
+    }
+  }
+  if {$renamed > 0} {
+    puts "$renamed nets renamed apart from instances"
+  }
   write_db $odb.tmp
   file rename -force $odb.tmp $odb
 }

@@ -2,22 +2,7 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 load_checkpoint $::env(BUILD)/9_eco.odb
 
-# A net named like an instance stops every reader of the Verilog netlist. insert_buffer gives a
-# buffer and its new net the same name when both are asked for alike, as the port buffers were
-# (input_test_mode181, run R14).
 set block [ord::get_db_block]
-set instance_names {}
-foreach inst [$block getInsts] {
-  dict set instance_names [$inst getName] 1
-}
-set renamed 0
-foreach net [$block getNets] {
-  if {[dict exists $instance_names [$net getName]]} {
-    $net rename [$net getName]_net
-    incr renamed
-  }
-}
-puts "$renamed nets renamed apart from instances"
 
 # final database
 set design [$block getName]

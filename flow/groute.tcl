@@ -9,6 +9,53 @@ set_routing_layers -signal $min_routing_layer-$supply_pin_layer
 set_global_routing_layer_adjustment $supply_pin_layer 1.0
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+estimate_parasitics -placement
+# control clock before global route
+# The control tree's delay stages are matched to the exchange registers in the tree stage. Legalizing
+# and repair after the match moved it: on global routes the chain came out 0.6 ns later than the core
+# registers, which cost 0.49 ns of setup into the offset queue (run R13), so the match is made again
+# here, on the estimates fitted to the extraction. Taking the stages out inside an incremental global
+# route crashed the router (run R15), so it comes before the first route. The buffer chain scales more from
+# fast to slow than the core tree's wire (run T1), so the stages taken out are those that leave the
+# smaller of the two offsets, late arrivals for the slow corner and early ones for the fast.
+set exchange [ctrl_exchange_pins]
+set ctrl_pins [all_registers -clock ctrl_clk -clock_pins]
+set ctrl_stages [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
+  expr {[string match ctrl_clk_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
+set offsets {}
+set stage_delays {}
+foreach arrival {arrival_max_rise arrival_min_rise} {
+  set sums {0.0 0.0}
+  foreach group [list $ctrl_pins $exchange] index {0 1} {
+    set sum 0.0
+    foreach pin $group { set sum [expr {$sum + [get_property $pin $arrival]}] }
+    lset sums $index [expr {$sum / [llength $group]}]
+  }
+  lappend offsets [expr {[lindex $sums 0] - [lindex $sums 1]}]
+  set stage_delay 0.0
+  foreach name $ctrl_stages {
+    set stage_delay [expr {$stage_delay + [get_property [get_pins $name/X] $arrival] -
+      [get_property [get_pins $name/A] $arrival]}]
+  }
+  lappend stage_delays [expr {$stage_delay / max(1, [llength $ctrl_stages])}]
+}
+lassign $offsets slow_offset fast_offset
+lassign $stage_delays slow_stage fast_stage
+set surplus 0
+set best 1e30
+for {set count 0} {$count < [llength $ctrl_stages]} {incr count} {
+  set worst [expr {max(abs($slow_offset - $count * $slow_stage), abs($fast_offset - $count * $fast_stage))}]
+  if {$worst < $best} {
+    set best $worst
+    set surplus $count
+  }
+}
+if {$surplus > 0} {
+  remove_buffers {*}[get_cells [lrange $ctrl_stages 0 [expr {$surplus - 1}]]]
+}
+puts [format "ctrl_clk %+.3f / %+.3f ns from the exchange registers (slow / fast) at %.3f / %.3f ns a stage, %d of %d stages removed" \
+  $slow_offset $fast_offset $slow_stage $fast_stage $surplus [llength $ctrl_stages]]
+
 # global route
 set_global_routing_layer_adjustment Metal2 $groute_adjustment_metal2
 set_global_routing_layer_adjustment Metal3 $groute_adjustment_metal3
@@ -46,28 +93,7 @@ foreach corner {slow fast} {
 # timing repair
 global_route -start_incremental
 
-# control clock on global routes
-# The control tree's delay stages are matched to the exchange registers on placement estimates. On
-# global routes the chain came out 0.6 ns later than the core registers, which cost 0.49 ns of setup
-# into the offset queue (run R13), so the match is made again here at the slow corner.
-set exchange [ctrl_exchange_pins]
-set ctrl_pins [all_registers -clock ctrl_clk -clock_pins]
-set ctrl_stages [lsort -dictionary [lmap inst [[ord::get_db_block] getInsts] {
-  expr {[string match ctrl_clk_delay_* [$inst getName]] ? [$inst getName] : [continue]}}]]
-set ctrl_offset [expr {[mean_latency $ctrl_pins] - [mean_latency $exchange]}]
-set stage_delay 0.0
-foreach name $ctrl_stages {
-  set stage_delay [expr {$stage_delay + [get_property [get_pins $name/X] arrival_max_rise] -
-    [get_property [get_pins $name/A] arrival_max_rise]}]
-}
-set stage_delay [expr {$stage_delay / max(1, [llength $ctrl_stages])}]
-set surplus [expr {min([llength $ctrl_stages] - 1, max(0, round($ctrl_offset / $stage_delay)))}]
-if {$surplus > 0} {
-  remove_buffers {*}[get_cells [lrange $ctrl_stages 0 [expr {$surplus - 1}]]]
-}
-puts [format "ctrl_clk %+.3f ns from the exchange registers at %.3f ns a stage, %d of %d stages removed" \
-  $ctrl_offset $stage_delay $surplus [llength $ctrl_stages]]
-repair_design
+repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
 repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
 source [file dirname [info script]]/channel_nets.tcl
@@ -78,6 +104,18 @@ separate_channels $channel_buffer channel_buffer_groute
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/6_groute_congestion_repair.rpt
 puts "global route after repair: [overflow_count $::env(BUILD)/6_groute_congestion_repair.rpt] congested edges"
+
+# design rules on the final global routes
+# Hold buffers and legalizing moved cells after the repair above, and the reroute lengthened their nets:
+# in the final revision the register file's decoding came out 0.3 pF on a nor2_1 (run R14).
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
+estimate_parasitics -placement
+separate_channels $channel_buffer channel_buffer_final
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/6_groute_congestion_final.rpt
+puts "global route after design-rule repair: [overflow_count $::env(BUILD)/6_groute_congestion_final.rpt] congested edges"
 
 # antennas
 # They are repaired on the detailed routes, in the ECO stage. Repaired here, the reroute after the
@@ -96,7 +134,10 @@ foreach corner {slow fast} {
 }
 report_tns -digits 3
 
-report_crossing_nets [signal_nets]
+set crossing [report_crossing_nets [signal_nets]]
+if {$crossing > 10} {
+  utl::error FLW 53 "$crossing nets join two channels after global route"
+}
 
 # signals stay below the supply layer
 set high_guides 0

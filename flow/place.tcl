@@ -26,7 +26,7 @@ build_reset_trees
 
 # electrical repair
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
 repair_tie_fanout sg13g2_tiehi/L_HI
 repair_tie_fanout sg13g2_tielo/L_LO
 

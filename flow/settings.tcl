@@ -32,6 +32,9 @@ set channel_buffer sg13g2_buf_4
 set port_buffer sg13g2_buf_2
 # units whose flops take a region from the data flow: the spine, or the channel of the macro named
 # beside them, anywhere in it or at its east mouth
+# Holding the tile former's slots whole on either side of the channel-3 mouth, with the scheduler and the
+# inverse engine in the spine, added 0.86 m of placed wire (32%) and 9,700 overflows over the east macro
+# rows at global route (run R15), so those units are left to placement as in run R14.
 set channel_units {
   u_output_band/gen_slot spine -
   u_output_band/aln_ spine -
@@ -44,6 +47,16 @@ set channel_units {
   u_output_band/band_data[1] u_output_band/gen_macro[3]/u_sram mouth
   u_transform_path/u_ramp/gen_gain/gain_table spine -
 }
+
+# design-rule repair where cells can still move
+# The Liberty limits (2.507 ns, and 64 fF on an SRAM output) held on the estimates let single small gates
+# drive a channel's length of wire, which broke the limits once extracted (run R14). Placement and global
+# route therefore repair against tighter limits. A longest wire of 800 um was tried as well and dropped:
+# its buffers stand on Steiner points over the macros, are legalized into the channels off the nets'
+# real paths, and drove a third of the vertical overflow over the macro rows in run R15's first global
+# route.
+set repair_slew_margin 50
+set repair_cap_margin 30
 
 # reset trees
 set reset_buffer sg13g2_buf_8
@@ -81,6 +94,32 @@ set rc_factors {
   slow {1.03 1.14 1.11}
   typ {1.0 1.0 1.0}
   fast {0.97 0.86 0.89}
+}
+
+# estimates by corner
+# The platform's layer RC holds for both corners and read setup 1.44 ns better at global route than
+# sign-off's extraction of the routed layout (run R14, base). These values are fitted to that extraction,
+# at maximum RC for slow and minimum RC for fast, by least squares of each long net's extracted wire
+# capacitance against its estimated length per layer, with resistance matched to the wire delay of the
+# 200 longest nets (scripts/rc_correlation.tcl). Metal5's capacitance is 2.5 times the platform's,
+# most of it coupling between the buses over the channels. Units are kOhm and pF per um.
+set estimate_layer_rc {
+  slow {
+    Metal2 {1.63342e-03 1.55083e-04}
+    Metal3 {1.00814e-03 1.99769e-04}
+    Metal4 {6.46014e-04 1.70078e-04}
+    Metal5 {7.64381e-04 2.17205e-04}
+  }
+  fast {
+    Metal2 {1.55445e-03 1.19014e-04}
+    Metal3 {9.59397e-04 1.55609e-04}
+    Metal4 {6.14781e-04 1.31262e-04}
+    Metal5 {7.27426e-04 1.70504e-04}
+  }
+}
+set estimate_wire_rc {
+  slow {signal {8.40537e-04 2.04919e-04} clock {1.28372e-03 1.86368e-04}}
+  fast {signal {8.06151e-04 1.59747e-04} clock {1.23119e-03 1.45044e-04}}
 }
 
 # detailed routing and fill
