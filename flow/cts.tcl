@@ -19,12 +19,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock port buffers
+# Each clock port drives a strong buffer beside its pin, and the control clock's delay stages later go
+# between the two. Unbuffered, the port drove 800 to 935 um of wire to the tree's roots (run T1).
+estimate_parasitics -placement
+foreach port {clk ctrl_clk} {
+  set bterm [$block findBTerm $port]
+  set pin_box [$bterm getBBox]
+  set x [expr {[$pin_box xCenter] / double($dbu)}]
+  set y [expr {[$pin_box yMax] / double($dbu) + 8.0}]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $cts_root_buffer \
+    -location [list $x $y] -buffer_name ${port}_port_buffer -net_name ${port}_port
+  [[lindex [[$bterm getNet] getITerms] 0] getInst] setSourceType NETLIST
+}
+
 # region roots
 # The core clock gets one root buffer for each channel and one for the spine, so that no branch of the
 # tree has to cross a macro row. Each region's insertion is matched to the latest after the tree.
 source [file dirname [info script]]/channel_nets.tcl
 estimate_parasitics -placement
-set root_net [[$block findBTerm clk] getNet]
+set root_net [[[[lindex [[[$block findBTerm clk] getNet] getITerms] 0] getInst] findITerm X] getNet]
 set region_roots [split_crossing_nets [list $root_net] $region_clock_buffer clock_region clock_root]
 set gated_nets {}
 foreach inst [$block getInsts] {
