@@ -1,7 +1,11 @@
 # Kinoite-RSMP build
 
 DESIGN ?= kinoite_rsmp
-THREADS ?= 8
+# Each revision runs at a pinned thread count, so that its runs repeat exactly, and both fit side by
+# side on 15 cores.
+THREADS_kinoite_rsmp := 7
+THREADS_kinoite_rsmp_blur := 7
+THREADS := $(THREADS_$(DESIGN))
 BUILD := build/$(DESIGN)
 PYTHON ?= python3
 
@@ -11,7 +15,7 @@ export DESIGN THREADS
 all: place
 
 help:
-	@echo "make synth|floorplan|pdn|place [DESIGN=kinoite_rsmp|kinoite_rsmp_blur] [THREADS=8]"
+	@echo "make synth|floorplan|pdn|place [DESIGN=kinoite_rsmp|kinoite_rsmp_blur]"
 
 # design file of each revision
 ifeq ($(DESIGN),kinoite_rsmp)

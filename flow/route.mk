@@ -37,14 +37,22 @@ clock_report: $(BUILD)/5_cts.odb
 cts_sta groute_sta route_sta: %_sta:
 	STA_INPUT=$(firstword $(wildcard $(BUILD)/*_$*.odb)) $(OPENROAD) -no_init -no_splash -exit flow/sta_report.tcl </dev/null
 
-# picture of the final layout's metals
-$(BUILD)/final.png: $(BUILD)/final.gds scripts/gds_picture.py
+# pictures of the final layout: the floorplan with cells by region, and the metals
+$(BUILD)/final.png: $(BUILD)/final.odb scripts/layout_picture.py scripts/block_geometry.py
+	$(OPENROAD_PYTHON) scripts/layout_picture.py $< $@ </dev/null
+
+$(BUILD)/final_metals.png: $(BUILD)/final.gds scripts/gds_picture.py
 	$(PYTHON_EXE) scripts/gds_picture.py $< $@
 
 .PHONY: final_picture
-final_picture: $(BUILD)/final.png
+final_picture: $(BUILD)/final.png $(BUILD)/final_metals.png
 
 # cell area from synthesis to the final layout, by cause
 .PHONY: area_report
 area_report: $(BUILD)/final.odb
 	$(OPENROAD_PYTHON) scripts/area_by_cause.py $< $(BUILD)/synth_report.txt </dev/null
+
+# estimates against the routed layout's extraction, net by net, and the layer RC fitted to it
+.PHONY: rc_correlation
+rc_correlation: $(BUILD)/7_route.odb
+	RC_BUILD=$(BUILD) RC_OUT=$(BUILD)/rc_correlation $(OPENROAD) -no_init -no_splash -exit scripts/rc_correlation.tcl </dev/null

@@ -3,7 +3,6 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-threads=${THREADS:-8}
 out=build/ci
 mkdir -p $out
 rm -f $out/*.status
@@ -33,6 +32,7 @@ signoff_partial() {
 }
 
 step model make model-check
+step module_benches tests/unit/module_run.sh
 
 # function checks of both revisions, side by side
 signoff_function() {
@@ -42,11 +42,14 @@ step function_kinoite_rsmp signoff_function kinoite_rsmp &
 step function_kinoite_rsmp_blur signoff_function kinoite_rsmp_blur &
 wait
 
-# the flow through placement, base first because it sets the outline
+# the flow through placement, both revisions side by side
 for design in kinoite_rsmp kinoite_rsmp_blur; do
-  step place_$design make place DESIGN=$design THREADS=$threads
-  step floorplan_$design make check_floorplan utilization DESIGN=$design THREADS=$threads
-  step timing_$design make place_sta DESIGN=$design THREADS=$threads
+  step place_$design make place DESIGN=$design &
+done
+wait
+for design in kinoite_rsmp kinoite_rsmp_blur; do
+  step floorplan_$design make check_floorplan utilization DESIGN=$design
+  step timing_$design make place_sta DESIGN=$design
   step early_$design signoff_partial $out/early_$design signoff/$design.toml --early build/$design/4_place.odb --out $out/early_$design
 done
 

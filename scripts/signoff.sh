@@ -46,10 +46,11 @@ power_sources() {
 
 steps=("$@")
 
-# layout, base first because the final revision takes its outline
+# layout, both revisions side by side at the Makefile's thread counts
 for design in $designs; do
-  step build_$design make final views DESIGN=$design THREADS=$threads
+  step build_$design make final views DESIGN=$design &
 done
+wait
 
 # sign-off, both revisions side by side
 for design in $designs; do
@@ -68,7 +69,7 @@ for design in $designs; do
   step area_$design make area_report DESIGN=$design
   step scan_shift_$design env THREADS=$threads scripts/scan_shift.sh $build $netlist
   step xcheck_$design scripts/xcheck.sh $netlist
-  step check_views_$design make check_views DESIGN=$design THREADS=$threads
+  step check_views_$design make check_views DESIGN=$design
   step antenna_$design env THREADS=$threads scripts/antenna_strict.sh $build/final.gds kinoite_rsmp \
     $out/antenna_$design.lyrdb
 done
