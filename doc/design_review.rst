@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the specification before design work, and again when the second set of cases below came in. The changed floorplan, with regions by data flow and the placement blockage in the corridor, was reviewed once more (DR19 to DR24). Every finding was worked through a concrete case. The table keeps the failing case, its severity, the fix now in the design, and the test or run that covers it. The status of each run is kept in the README.
+The plan was reviewed against the specification before design work, and again when the second set of cases below came in. The changed floorplan, with regions by data flow and the placement blockage in the corridor, was reviewed once more (DR19 to DR24), and the change that keeps every shape inside the die, holds the SRAM registers at their pins and, in a first version, the tile former's slots whole, buffers the clock ports, and repairs on estimates fitted to the extraction, once again (DR25 to DR27). Every finding was worked through a concrete case. The table keeps the failing case, its severity, the fix now in the design, and the test or run that covers it. The status of each run is kept in the README.
 
 .. list-table::
    :header-rows: 1
@@ -120,8 +120,8 @@ The plan was reviewed against the specification before design work, and again wh
    * - DR22
      - The capture registers of ``A_DOUT`` are held anywhere in their channel, which is 1,609 um long. In the first placement such a register has one net to its pin and one to the read mux, which is still free, so it can land hundreds of micrometres from its pin and is then held there. ``A_DOUT`` has a clock-to-output of 6.42 to 6.73 ns at the slow corner and drives at most 64 fF.
      - costs margin
-     - No change yet.
-     - setup at the slow corner on every ``A_DOUT`` capture path at sign-off
+     - Every pin and capture register of an SRAM wrapper is moved to the point of its channel nearest to the pins it serves before it is held (run R14 had outputs at 101 fF).
+     - pin-to-register distance in the utilization report, at most 100 um for read capture; sign-off's load check
    * - DR23
      - The stricter antenna deck run on each GDS lets ratios up to 220 stand, a tenth above the kit's limit of 200, and run R8's GDS has 5 gates at 200.6 to 209.3 by that deck.
      - none
@@ -132,3 +132,18 @@ The plan was reviewed against the specification before design work, and again wh
      - none
      - Not a fault. The frozen outline gives a keep-out 461.28 um wide (961 sites).
      - frozen outline (keep-out 461.28 by 385.56 um from x = 1,844.16 um), floorplan check of the keep-out's blockages
+   * - DR25
+     - A last design-rule repair after the final incremental global route, with a longest wire of 800 um and only legalization after it, puts its buffers on the Steiner points over the macros, and legalizing moves them into the neighbouring channel. Tried on run R14's base database, 52 such buffers took the nets that join two channels from 3 to 37, and nothing counted them again.
+     - blocks routing
+     - That repair has no longest wire, the nets between channels are cut after it, and the stage stops when more than 10 nets join two channels at its end.
+     - crossing-net count at the end of global route (FLW-53), global-route overflow of both revisions
+   * - DR26
+     - Holding the whole tile former in channel 3 (52,804 um², 754 flops) takes channel 3 from 68.9% to about 75% placed in the base revision and further in the final one, the range in which legalization after hold repair failed in runs R10 and R11.
+     - can block the tree stage
+     - The slots of the second line buffer were held in the spine and the rest of the former in channel 3. With the scheduler and the inverse engine also held in the spine, the placed wire grew by 32% and the first global route overflowed over the east macro rows (run R15), so the former is left to placement as before and its slots still straddle the mouth.
+     - utilization by region at placement, global-route overflow (run R15)
+   * - DR27
+     - The control clock's delay stages are inserted on the port's own net, so with a buffer at each clock port the control port drives the chain of delay stages and the port buffer comes last. The plan said the port drives the buffer alone.
+     - none
+     - The specification describes the chain between the port and its buffer.
+     - clock report of each run

@@ -198,7 +198,7 @@ A stage at the slow corner leaves about 6.9 ns of logic once clock-to-output, se
 Memories
 --------
 
-All twelve macros are RM_IHPSG13_1P_512x64_c2_bm_bist. BIST inputs are tied off, ``A_DLY`` is tied high, and every ``A_DOUT`` bit is captured by a register next to the macro with no logic in between, because the clock-to-output is about 6.5 ns at the slow corner.
+All twelve macros are RM_IHPSG13_1P_512x64_c2_bm_bist. BIST inputs are tied off, ``A_DLY`` is tied high, and every ``A_DOUT`` bit is captured by a register next to the macro with no logic in between, because the clock-to-output is about 6.5 ns at the slow corner. The capture register must stand within 100 um of its pin (Manhattan distance between the pins), so that the output's load stays under its 64 fF limit. ``scripts/region_utilization.py`` reports that distance, largest and mean per macro, for read capture and for the registers that drive the macro's inputs, and fails on a read output above 100 um.
 
 .. list-table::
    :header-rows: 1
@@ -297,7 +297,7 @@ The twelve macros stand in six rows of two, unrotated, on the west of the core. 
 
 The west slot starts at the west edge and the east slot at x = 824.64 um, so the two slots of a row stand 40 um apart (40.16 um on the site grid). The array is therefore 1,609.12 um wide, and the logic region east of it, the spine, is 696.32 um wide. The corridor between the slots carries the vertical routes between neighbouring channels on Metal2 and Metal4, which no macro row lets through. Beside the macro rows it has no rows of cells, because the grid could not feed their rails there, and a placement blockage keeps global placement out of it as well. Run R6 widened the corridor to 80 um. The width alone did not lower the global-route overflow (502 against 484 at the same router settings), while lower layer adjustments in the global router removed it, so the corridor went back to 40 um from run R7 on and left the spine and the channels their room. The spine also joins the channels. Metal5 over a macro is of no use to a net that starts and ends in the channels, because no vertical layer reaches it there, so every channel carries its own horizontal traffic.
 
-Placement follows the data flow. After a first global placement, every flop that serves one region is given that region. A flop that lies outside its region is moved to the nearest point inside it, the flops are legalized and held, and a second global placement places the rest of the netlist around them. The held flops are released again before legalization and timing repair. All other flops and all logic are free.
+Placement follows the data flow. After a first global placement, every flop that serves one region is given that region. A flop that lies outside its region is moved to the nearest point inside it, and every pin or capture register of an SRAM wrapper is moved to the point of its channel nearest to the macro pins that it drives or reads. The flops are then legalized and held, and a second global placement places the rest of the netlist around them. The held flops are released again before legalization and timing repair. All other flops and all logic are free.
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +305,7 @@ Placement follows the data flow. After a first global placement, every flop that
    * - flops
      - region
    * - pin and capture registers of each SRAM wrapper
-     - the channel that the macro's pins face
+     - the channel that the macro's pins face, at the pins they serve
    * - address logic of each transpose bank
      - the bank's channel
    * - read register of each output band (``band_data``)
@@ -317,15 +317,17 @@ Placement follows the data flow. After a first global placement, every flop that
    * - working gain table (final revision)
      - spine, beside its reader (the ramp) and its writer (the register file)
 
-The input band, the tile former and the offset queue were tried in channel 3 as well and dropped. Channel 3 then reached 76 to 78% placed, and legalization after hold repair in the tree stage failed (runs R10 and R11). Two details of the output band keep its logic apart by channel. Its write data is gated per band, so synthesis keeps one set of 44 write-data pin registers for each band rather than one set that drives both, and the read mux of each band selects among the band's own three macros only.
+The tile former's slots straddle the channel-3 mouth, which gave run R14's last setup miss and the clock tree's slowest gated branches, where one clock gate drives registers on both sides. Holding each slot whole on one side was tried in run R15 and dropped. The whole former in channel 3 filled it to 81% placed in the final revision, and with the second line buffer's slots, the tile scheduler and the inverse engine held in the spine the placed wire grew by 0.86 m (32%) and the first global route left 9,700 overflows over the east macro rows, where nets between the spine and channel 2 crossed the rows. The input band, the tile former and the offset queue together were tried in channel 3 and dropped as well. Channel 3 then reached 76 to 78% placed, and legalization after hold repair in the tree stage failed (runs R10 and R11). Two details of the output band keep its logic apart by channel. Its write data is gated per band, so synthesis keeps one set of 44 write-data pin registers for each band rather than one set that drives both, and the read mux of each band selects among the band's own three macros only.
 
-No net may join two channels with all its pins on one side of the corridor, since it could only cross a macro row on a vertical layer that the row blocks. A net whose pins lie on both sides of the corridor routes through it. Every other net whose pins lie in two channels is cut where it leaves its driver's channel, and the loads in each other channel are driven by a buffer in that channel at the corridor or at the spine, whichever is nearer (``flow/channel_nets.tcl``). The cut runs after placement and after each timing repair at placement, in the tree stage and at global route, in up to four passes. At most 10 nets that are still joined after the fourth pass are left to the router, and more stop the flow.
+No net may join two channels with all its pins on one side of the corridor, since it could only cross a macro row on a vertical layer that the row blocks. A net whose pins lie on both sides of the corridor, or within 20 um of it, routes through it. Every other net whose pins lie in two channels is cut where it leaves its driver's channel, and the loads in each other channel are driven by a buffer in that channel at the corridor or at the spine, whichever is nearer (``flow/channel_nets.tcl``). The cut runs after placement and after each timing repair at placement, in the tree stage and at global route, in up to six passes. At most 10 nets that are still joined after the sixth pass are left to the router, and more stop the flow, at placement and at the end of global route. A buffer at the spine stands 15 um east of the array, so that legalizing does not push it back into the channel.
 
 The reference and offset pins sit on the west edge at the mouth of channel 3 and the aligned-pixel pins on the east edge below the keep-out, both on Metal3. The clock, reset, AXI and test pins sit on the south edge within the spine, on Metal4. A pin under a macro row could not be reached. Every input and every output that switches meets a buffer (sg13g2_buf_2, or the buffer that synthesis already put there), except the clock ports, which meet the first buffers of the clock trees.
 
+The core area equals the die. Rows whose edge lies on the die's edge are left out (only the spine's southmost row), since their rails and the via stacks on them would reach up to 0.63 um outside the die, and the placement blockages beside the corridor end at the die's edge. No shape of the layout lies outside the die, which the floorplan check confirms.
+
 The grid uses Metal5 and TopMetal1 only. TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um, run north to south over the whole core and are the block's supply pins. The Metal1 rails reach them through via stacks in the spine and the channels. Metal5 straps, 2 um wide at a pitch of 25.2 um, run east to west over every macro row and cross the macros' Metal4 supply pins. They take about 16% of Metal5 over the array and leave the rest to the buses that cross it.
 
-The core clock has one root buffer (sg13g2_buf_16) for each channel and one for the spine, so each channel gets a tree of its own that enters from the spine and no branch crosses a macro row. Gated clocks are split by region in the same way. Once the trees are built, each region's mean insertion is brought up to the latest region's by delay stages (sg13g2_buf_8) at its root. The SRAM clock pins are kept off the tree. Each is then hung, through a sg13g2_buf_16 of its own, on a tap in its channel or in the spine that arrives 1.1 ns ahead of the core registers' mean insertion, so that read data, which leaves the macro about 6.5 ns after its clock at the slow corner, reaches its capture register within the cycle. The control clock is delayed at its root by sg13g2_buf_2 stages to the core tree's mean insertion at the core registers that exchange data with the control registers. On global routes the match is made again at the slow corner by taking stages out.
+Each clock port drives a sg13g2_buf_16 beside its pin, which drives the tree. The core clock has one root buffer (sg13g2_buf_16) for each channel and one for the spine, the spine's at the centre of its registers, so each channel gets a tree of its own that enters from the spine and no branch crosses a macro row. Gated clocks are split by region in the same way. Once the trees are built, each region's mean insertion is brought up to the latest region's by delay stages (sg13g2_buf_8) at its root. The SRAM clock pins are kept off the tree. Each is then hung, through a sg13g2_buf_16 of its own, on a tap in its channel or in the spine that arrives 1.1 ns ahead of the core registers' mean insertion, so that read data, which leaves the macro about 6.5 ns after its clock at the slow corner, reaches its capture register within the cycle. The control clock is delayed between its port and its port buffer by sg13g2_buf_2 stages to the core tree's mean insertion at the core registers that exchange data with the control registers. On global routes the match is made again at the slow corner by taking stages out.
 
 Each asynchronous reset gets a buffer tree of its own at placement, with a fanout of at most 8 and no hop longer than 600 um. The loads of each channel hang on a subtree that starts at the channel's mouth in the spine, so no reset net joins two channels.
 
@@ -364,7 +366,7 @@ The reference model in ``model/`` writes the testbench cases (``python3 -m model
      - 0.158
      - 0.89
 
-``TRANSFORM_WIDTH`` is 14, the width whose netlist comes nearest the estimated cell count (see the run records). At that width the error is about three times the planned quarter step rms. Only a width of 16 meets the planned rms figure, and none meets the planned peak of one step on every testbench image. The output of a 14-bit engine has a resolution of a quarter step, so the two low bits of the 8.4 pixel are always 0.
+``TRANSFORM_WIDTH`` is 14, the width whose netlist comes nearest the estimated cell count (see the run records). At that width the error is about three times the planned quarter step rms. Only a width of 16 meets the planned rms figure, and none meets the planned peak of one step on every testbench image. The output of a 14-bit engine has a resolution of a quarter step, so the two low bits of the 8.4 pixel are 0 except on a pixel saturated at 4095, where they are 1.
 
 The headroom at every pass, for every width, with worst-case tiles (all zero, all 255, checkerboards, and tiles built to maximise the half-pixel kernel) is 2.0 at the forward row output, exactly 1.0 at the forward column output (reached only by the DC bin of an all-zero tile, with no rounding), 1.0 at the ramp and the inverse column input, and 2.15 at the inverse row output with gains of 1.0. The half-pixel interpolation kernel has an absolute sum of 2.728 in each axis. With adversarial gain tables (gains of 0 and 1.0 on alternate rings) the inverse row output reaches 16,337 of 16,384 at W = 15, so the final revision has almost no headroom left for such tables. Only offsets on a 32-step grid were searched, so an overflow at finer offsets is not excluded.
 
