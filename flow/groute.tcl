@@ -64,17 +64,23 @@ set_global_routing_layer_adjustment Metal4-$max_routing_layer $groute_adjustment
 # changes, and detailed routing, whose violation count judges the stage, sees the real pin shapes. The
 # final revision's first route left single wires in gcells of zero capacity over the SRAMs' pin rows,
 # beside the pins (run R8).
-global_route -congestion_iterations $groute_congestion_iterations -allow_congestion \
-  -congestion_report_file $::env(BUILD)/6_groute_congestion.rpt -verbose
+# The router writes a report only where overflow is left, and an incremental route writes it under the
+# first route's name whatever it is given (run R15), so both names are read and then cleared.
 proc overflow_count {report} {
-  if {![file exists $report]} {
-    return 0
+  set count 0
+  foreach name [lsort -unique [list $report $::env(BUILD)/6_groute_congestion.rpt]] {
+    if {[file exists $name]} {
+      set file [open $name]
+      incr count [regexp -all -line {^violation type} [read $file]]
+      close $file
+      file rename -force $name [file rootname $name].seen.rpt
+    }
   }
-  set file [open $report]
-  set count [regexp -all -line {^violation type} [read $file]]
-  close $file
   return $count
 }
+file delete -force {*}[glob -nocomplain $::env(BUILD)/6_groute_congestion*.rpt]
+global_route -congestion_iterations $groute_congestion_iterations -allow_congestion \
+  -congestion_report_file $::env(BUILD)/6_groute_congestion.rpt -verbose
 set overflow [overflow_count $::env(BUILD)/6_groute_congestion.rpt]
 puts "global route: $overflow congested edges"
 
