@@ -2,9 +2,9 @@
 
 Kinoite-RSMP is the reference-alignment resampler of a wafer and mask inspection ASIC, one channel of eight. It takes reference raster lines of a 200-pixel stripe, cuts them into 32x32 tiles that overlap by 8 pixels, shifts each tile by its sub-pixel offset in the frequency domain (a 32-point transform of rows and columns, a phase ramp, and the inverse transform), and delivers the aligned raster at 8.4 bits a pixel. It is a flat block in IHP SG13G2 at 120 MHz with twelve 512x64 SRAMs. The final revision (`kinoite_rsmp_blur`) adds blur matching, a 16-entry radial gain table written over AXI4-Lite, in the same outline.
 
-![routed base revision, run R14](runs/layout_route_r14.png)
+![final layout of the base revision, run R15: macros outlined with their pin edge in red, cells coloured by region](runs/layout_route_r15.png)
 
-The block is not signed off. The base revision was rebuilt with placement by data flow, port buffers, reset trees and two ECO rounds on the routed database, and taken through a full sign-off run (run R14). Every check passes there but two: setup in func mode at the slow corner misses by 0.040 ns at one endpoint, and the slew and load limits fail on 14 and 12 pins. The final revision is routed in the same floorplan (run R14) but misses setup by several nanoseconds before its ECO stage, and has not been through sign-off (see Status and `signoff/pending`).
+The block is not signed off. Run R15 rebuilt the base revision with pre-route estimates fitted to sign-off's extraction, tighter design-rule repair and the SRAM registers at their pins: its final layout misses setup by 0.053 ns at one endpoint in the flow's own timing at maximum RC, after two ECO rounds that changed 51 cells. The final revision stopped in global route of that run, on congestion in the south-east corner (see Status and `signoff/pending`). Figures of run R14 stand where R15 has none yet.
 
 ## Targets and results
 
@@ -17,10 +17,13 @@ Figures of the base revision unless stated, from the run named in each row (reco
 | cells, base (no buffers or ties) | about 31,000 (estimate) | 42,886 logic, 52,702 in all (W = 14) | R14 synthesis |
 | cells, final revision | about 33,600 (estimate) | 45,688 logic, 56,082 in all | R14 synthesis |
 | starting utilization of the base netlist | 50% | 49.7% (outline 2305.44 x 1537.02 um, frozen) | P3 |
-| utilization by region, placed (spine / ch1 / ch2 / ch3 / core) | spine at most 60% for the final revision (plan) | base 64.5 / 63.5 / 63.2 / 68.9 / 64.7 %, final revision 68.1 / 72.0 / 70.4 / 71.9 / 69.4 % | R14 |
-| nets joining two channels | none, or a few with a reason | 1 after global route, with 156 more through the corridor | R14 |
-| global-route overflow | 0 | base 0; final revision 68 congested edges in the first route, 0 after repair | R14 |
-| setup, every mode and corner, sign-off | slack at least 0 | func slow -0.040 ns (1 endpoint); every other mode and corner passes | R14 |
+| utilization by region, placed (spine / ch1 / ch2 / ch3 / core) | spine at most 60% for the final revision (plan) | base 64.0 / 67.3 / 65.5 / 71.8 / 65.6 %, final revision 68.3 / 72.4 / 72.9 / 75.5 / 70.4 % | R15 |
+| SRAM read capture register to its pin | at most 100 um | base 41.8 um at most, 13.8 to 17.2 um mean per macro (R14: 842 um) | R15 |
+| nets joining two channels | none, or a few with a reason | base 0 after global route, with 161 more through the corridor | R15 |
+| global-route overflow | 0 | base 0; final revision 0 in the first route, 37 congested edges after the first repair, and the last repair stopped (GRT-0232) | R15 |
+| global-route setup against the routed layout at maximum RC | within about 0.2 ns | base -0.029 against -0.572 ns (R14: -0.040 against -1.481) | R15 |
+| shapes outside the die | none | none on the base's final layout (R14: 43) | R15 |
+| setup, every mode and corner, sign-off | slack at least 0 | R14 sign-off: func slow -0.040 ns (1 endpoint); R15 flow at maximum RC: -0.053 ns (1 endpoint) | R14, R15 |
 | hold, recovery and removal, sign-off | slack at least 0 | pass in every mode and corner | R14 |
 | slew and capacitance limits | none over | 14 pins over the slew limit (worst 2.658 ns against 2.507) and 12 over the load limit (SRAM outputs up to 101 fF against 64) at the slow corner | R14 |
 | port buffers | every switching port | passes | R14 |
@@ -46,16 +49,16 @@ Closed in this state:
 
 Open:
 
-- Base revision, run R14: setup misses by 0.040 ns at one endpoint (the input band's select register into the tile former) in func mode at the slow corner, and 14 pins break the slew limit and 12 the load limit at that corner. The load misses are SRAM outputs whose capture registers sit far from the pins, and the ECO stage's repair judges slew and load on global routes, which sign-off's extraction exceeds; margins of 40% in that repair made setup worse (-0.645 ns) and were taken out.
-- Run R14's base layout was built before three later commits to earlier stages (cuts on placement estimates at global route, no antenna repair at global route, port-buffer nets named apart); the final stage's renaming gives the same netlist names, and the ECO stage redoes the diodes. A clean `make signoff` rebuilds it with them.
-- The final revision, run R14: routed with 0 violations, but setup at the slow corner is -2.95 ns in core_clk and -8.83 ns in ctrl_clk on the routed database, on register-file address decoding that drives unrepaired long nets (up to 0.32 pF and 4 ns of slew), with 163 antenna nets. Its ECO rounds and sign-off were not finished in this state.
-- Core clock insertion stays at 3.3 to 3.6 ns against the plan's 2.3 ns, and core skew above the 0.3 ns target. A reworked tree stage met the skew target on placement estimates but broke hold at the fast corner, and was not adopted (run T1).
-- The control clock's delay stages are matched on global routes by taking stages out at the slow corner only.
+- Base revision, run R15: the final layout misses setup by 0.053 ns at one endpoint in the flow's timing at maximum RC (slow corner). Its sign-off run, and the views and project checks on it (scan shift, four-state check, views check, stricter antenna deck), are given in `signoff/pending` and the run record where they ran. Global route still reads 0.54 ns better than the routed layout (target about 0.2 ns), mostly coupling on crowded Metal5 buses that an average per-layer value does not capture.
+- The final revision, run R15: the route after global route's first repair left 37 congested edges in the south-east corner, where the register file, the gain table's shadow copy and the AXI pins meet (as in R14), and the last design-rule repair, on global-route parasitics, rerouted every net it touched for two and a half hours and stopped with GRT-0232. That repair needs placement estimates or a bound on its reroutes, and the corner needs room. The final revision has no routed layout from the current flow, and its views, checks and sign-off are open.
+- No `make signoff` has yet run from an empty build folder at one commit. Run R15's base layout was built at commits e22374b to a1da79a; the later change to the global-route stage only corrects its printed overflow count.
+- The tile former's slots still straddle the channel-3 mouth. Holding them whole, with the scheduler and inverse engine in the spine, cost 32% more placed wire and 9,737 overflows (run R15), and was dropped.
+- Core clock insertion is 3.56 to 3.64 ns by region on the fitted estimates in the tree stage against the plan's 2.3 ns, and core skew above the 0.3 ns target is not yet measured on R15's final layout. Port buffers and the spine's root at the centre of its registers were adopted from run T1; the non-default rule on trunk wires and one buffered clock gate per register group were not tried.
+- The control clock is matched before global route at both corners (late arrivals for slow, early ones for fast); in run R15 the base came out +0.894 / +0.218 ns late before the match and the final revision +1.712 / +0.451 ns.
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
-- Every width exceeds the cell estimate, so the outline is larger than the plan's 2140 x 1427 um, and the spine of the final revision holds 68.1% placed against the plan's 60%.
+- Every width exceeds the cell estimate, so the outline is larger than the plan's 2140 x 1427 um, and the spine of the final revision holds 68.3% placed against the plan's 60%.
 - No diodes stand beside the SRAM pins: the kit's SRAM LEF carries antenna values, so the router's check and repair see those nets, and the stricter antenna deck runs on each GDS instead.
-- The VSS stripes and rails reach up to 0.6 um below the die (GRT-0041).
-- Three mutants survive (a constant bit in the tile former, a never-reset frame counter position, a stuck sum bit in the forward engine's first stage); they need better tests.
+- Three mutants survive sign-off's mutant draw (a constant bit in the tile former, a never-reset frame counter position, a stuck sum bit in the forward engine's first stage). No top-level run can reach them; unit harnesses in `tests/unit` (`module_run.sh`, run in CI) kill each of them, but the tool's draw counts only benches of the top.
 
 The design is one flat level, so the flat timing of a hierarchy does not apply.
 
@@ -63,7 +66,7 @@ The design is one flat level, so the flat timing of a hierarchy does not apply.
 
 Tools, all expected on the machine: the `signoff` command (the project's sign-off; `signoff help` explains it), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with NumPy, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci` (CI runs it through `.ci/run`). It checks the model against the committed cases, runs sign-off's lock, design, bench, coverage and mutant checks for both revisions, runs the flow through placement for both, the floorplan check, the timing report, sign-off's early checks on each placed database, the column-chain simulation, the scan shift and the four-state reset check. It takes about 20 minutes on 15 cores.
+The test command is `make ci` (CI runs it through `.ci/run`). It checks the model against the committed cases, runs sign-off's lock, design, bench, coverage and mutant checks for both revisions, runs the flow through placement for both, the floorplan check, the timing report, sign-off's early checks on each placed database, the column-chain simulation, the scan shift, the four-state reset check and the unit harnesses. It took 19 minutes on 15 cores at commit dadb746.
 
 | command | does |
 |---|---|
@@ -76,14 +79,16 @@ The test command is `make ci` (CI runs it through `.ci/run`). It checks the mode
 | `scripts/scan_shift.sh build/kinoite_rsmp` | shift through every scan chain of the placed netlist |
 | `make xcheck DESIGN=...` | four-state reset check of the placed netlist |
 | `make cts groute route eco final DESIGN=...` | clock tree, global and detailed routing, two timing and antenna ECO rounds on the routed database, final database and GDS |
-| `make final_picture DESIGN=...` | picture of the final layout's metals (`build/DESIGN/final.png`) |
+| `make final_picture DESIGN=...` | pictures of the final layout: floorplan with cells by region (`final.png`) and metals (`final_metals.png`) |
+| `make rc_correlation DESIGN=...` | estimates against the routed layout's extraction, net by net |
+| `tests/unit/module_run.sh` | unit harnesses of the tile former, frame counter and forward engine |
 | `make clock_report DESIGN=...` | insertion and skew by clock and for the port registers |
 | `make views check_views DESIGN=...` | hand-off views of the final layout (GDS, LEF, netlists, SDC by mode, SPEF by corner, Liberty by mode and corner) and their check against the block |
 | `make area_report DESIGN=...` | cell area from synthesis to the final layout by cause |
 | `scripts/antenna_strict.sh GDS TOP REPORT` | the kit's antenna deck made stricter, on a GDS |
 | `make signoff` | rebuilds both revisions to GDS and views, runs `signoff run` on both and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
 
-`DESIGN` is `kinoite_rsmp` (base, `design.json`) or `kinoite_rsmp_blur` (final revision, `designs/kinoite_rsmp_blur.json`); the final revision takes the base outline. `THREADS` sets the tool threads (8 by default; every recorded run used 8). The build folder `build/` is not part of the repository.
+`DESIGN` is `kinoite_rsmp` (base, `design.json`) or `kinoite_rsmp_blur` (final revision, `designs/kinoite_rsmp_blur.json`); the final revision takes the base outline. The Makefile pins the tool threads of each revision (7 and 7, so that both run side by side on 15 cores); runs up to R14 used 8, run R15 used 7. The build folder `build/` is not part of the repository.
 
 | folder | contents |
 |---|---|
