@@ -62,6 +62,49 @@ The gap between global route and the routed layout at maximum RC fell from 1.44 
 
 On the final layout the SRAM read capture registers stand at most 41.8 um from their pins (mean 13.8 to 17.2 um per macro), against up to 842 um in R14, and the floorplan check, which now counts shapes outside the die among them signal wires, passes. Routed utilization is 68.2 / 70.6 / 69.6 / 82.5 / 70.5 %.
 
+Sign-off of the base's final layout (``signoff run signoff/kinoite_rsmp.toml``, 35 minutes, DRC 1,533 s): every check passes, slack and electrical among them, except three. ``slack`` and ``electrical`` failed only on their pending rows, which nothing under them fails any longer, and ``record`` on the figures of run R14::
+
+    FAIL  slack        39 of 40 items passed, 68 s
+            fail pending/*: nothing fails under the pending row kinoite_rsmp:slack: remove the row
+    FAIL  record       15 of 16 items passed, 0 s
+            fail setup_slack_ns: 0.14215, recorded as -0.040457 (within 0.167)
+    SIGNOFF FAIL kinoite_rsmp (not signed off): 27 passed; failed: slack, electrical, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - run R14
+     - run R15
+   * - setup slack, worst mode and corner (ns)
+     - -0.040
+     - +0.142
+   * - hold slack (ns)
+     - +0.071
+     - +0.070
+   * - slew and load pins over their limits
+     - 14 and 12
+     - 0 and 0
+   * - IR drop VDD / VSS
+     - 1.11% / 0.16%
+     - 1.13% (13.6 mV) / 0.14% (1.71 mV)
+   * - power at the bench workload (mW)
+     - 96.8
+     - 97.0
+   * - clock latency, mean / skew / port skew (ns)
+     - 3.27 / 0.662 / 0.252
+     - 3.58 / 0.631 / 0.227
+   * - routed wire (m)
+     - 3.02
+     - 3.02
+   * - cell area (um², sign-off's figure)
+     - 1.0216e6
+     - 1.0213e6
+
+The project's checks on this layout: floorplan check passed (no shape outside the die), utilization and pin-to-register distance passed, scan shift through all 24 chains of ``final.v`` passed (421 shifts), the four-state check passed, and the stricter antenna deck passed (2 gates between 200 and 220, none above). The views, their check and the match script were not run on it, since they need the final revision's layout or a make run of the views.
+
+The pending rows for slack and electrical were removed and sign-off was run again with ``--record`` to renew ``runs/signoff.csv``; its outcome is in the README.
+
 Final revision
 --------------
 Placement (429 s) met at +0.118 ns (utilization 68.3 / 72.4 / 72.9 / 75.5 / 70.4 %), and the tree (323 s) at +0.076 ns. The control clock came out 1.712 / 0.451 ns late before global route, and 10 of 25 stages were taken out. The first global route left no overflow, but the route after the first repair left 37 congested edges in the south-east corner (x 2,196 to 2,305 um, y 0 to 80 um), where the register file, its shadow gain table and the AXI pins meet, as in R14. The log printed 0 for it, because the incremental route writes its report under the first route's name; ``overflow_count`` reads both names since. The last design-rule repair then reran the router on every net it touched, on global-route parasitics, for two and a half hours on one thread, and stopped::
@@ -69,4 +112,4 @@ Placement (429 s) met at +0.118 ns (utilization 68.3 / 72.4 / 72.9 / 75.5 / 70.4
     [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
     Error: groute.tcl, 113 GRT-0232
 
-Not done in this run: the final revision after global route, and a sign-off run of either revision at the time of this record. The corner's congestion needs room for the register file and the gain table's shadow copy, and the last repair needs placement estimates or a bound on its reroutes.
+Not done in this run: the final revision after global route, and its sign-off. The corner's congestion needs room for the register file and the gain table's shadow copy, and the last repair needs placement estimates or a bound on its reroutes.
