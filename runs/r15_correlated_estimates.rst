@@ -103,7 +103,10 @@ Sign-off of the base's final layout (``signoff run signoff/kinoite_rsmp.toml``, 
 
 The project's checks on this layout: floorplan check passed (no shape outside the die), utilization and pin-to-register distance passed, scan shift through all 24 chains of ``final.v`` passed (421 shifts), the four-state check passed, and the stricter antenna deck passed (2 gates between 200 and 220, none above). The views, their check and the match script were not run on it, since they need the final revision's layout or a make run of the views.
 
-The pending rows for slack and electrical were removed and sign-off was run again with ``--record`` to renew ``runs/signoff.csv``; its outcome is in the README.
+The pending rows for slack and electrical were removed and sign-off ran again with ``--record``, which renewed ``runs/signoff.csv``::
+
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS kinoite_rsmp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
 
 Final revision
 --------------

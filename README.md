@@ -4,7 +4,7 @@ Kinoite-RSMP is the reference-alignment resampler of a wafer and mask inspection
 
 ![final layout of the base revision, run R15: macros outlined with their pin edge in red, cells coloured by region](runs/layout_route_r15.png)
 
-The block is not signed off. Run R15 rebuilt the base revision with pre-route estimates fitted to sign-off's extraction, tighter design-rule repair and the SRAM registers at their pins. On its final layout every sign-off check passes (setup +0.142 ns, no slew or load pin over its limit) except the record of figures, which run R14 had set; a run with `--record` renews it (see Status). The final revision stopped in global route of that run, on congestion in the south-east corner (see Status and `signoff/pending`). Figures of run R14 stand where R15 has none yet.
+The base revision `kinoite_rsmp` is signed off: run R15's final layout gives SIGNOFF PASS (`signoff run signoff/kinoite_rsmp.toml --record`, 29 checks passed, setup +0.142 ns, hold +0.070 ns, no slew or load pin over its limit). The block as a whole is not: the final revision stopped in global route of that run (see Status and `signoff/pending`), and no clean `make signoff` of both revisions at one commit has run yet. The final revision stopped in global route of that run, on congestion in the south-east corner (see Status and `signoff/pending`). Figures of run R14 stand where R15 has none yet.
 
 ## Targets and results
 
@@ -49,7 +49,7 @@ Closed in this state:
 
 Open:
 
-- Base revision, run R15: sign-off passes every check but the record of figures, which still held run R14's (setup -0.040 ns recorded, +0.142 ns now); the pending rows for slack and electrical were removed, and a run with `--record` was started to renew `runs/signoff.csv`. Scan shift, the four-state check, the stricter antenna deck, the floorplan and utilization checks pass on this layout; its views, the views check and the match script did not run (the last needs the final revision). The flow's own timing read -0.053 ns where sign-off reads +0.142. Global route still reads 0.54 ns better than the routed layout (target about 0.2 ns), mostly coupling on crowded Metal5 buses that an average per-layer value does not capture.
+- Base revision, run R15: SIGNOFF PASS with `--record`, which renewed `runs/signoff.csv` from this layout. Scan shift, the four-state check, the stricter antenna deck, the floorplan and utilization checks pass on this layout; its views, the views check and the match script did not run (the last needs the final revision). The flow's own timing read -0.053 ns where sign-off reads +0.142. Global route still reads 0.54 ns better than the routed layout (target about 0.2 ns), mostly coupling on crowded Metal5 buses that an average per-layer value does not capture.
 - The final revision, run R15: the route after global route's first repair left 37 congested edges in the south-east corner, where the register file, the gain table's shadow copy and the AXI pins meet (as in R14), and the last design-rule repair, on global-route parasitics, rerouted every net it touched for two and a half hours and stopped with GRT-0232. That repair needs placement estimates or a bound on its reroutes, and the corner needs room. The final revision has no routed layout from the current flow, and its views, checks and sign-off are open.
 - No `make signoff` has yet run from an empty build folder at one commit. Run R15's base layout was built at commits e22374b to a1da79a; the later change to the global-route stage only corrects its printed overflow count.
 - The tile former's slots still straddle the channel-3 mouth. Holding them whole, with the scheduler and inverse engine in the spine, cost 32% more placed wire and 9,737 overflows (run R15), and was dropped.
