@@ -111,13 +111,15 @@ detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/6_groute_congestion_repair.rpt
 puts "global route after repair: [overflow_count $::env(BUILD)/6_groute_congestion_repair.rpt] congested edges"
 
-# design rules on the final global routes
+# design rules after the reroute
 # Hold buffers and legalizing moved cells after the repair above, and the reroute lengthened their nets:
-# in the final revision the register file's decoding came out 0.3 pF on a nor2_1 (run R14).
-estimate_parasitics -global_routing
+# in the final revision the register file's decoding came out 0.3 pF on a nor2_1 (run R14). The repair
+# runs on placement estimates, which are fitted to the extraction: on global-route parasitics every
+# change rerouted its nets at once, and in the final revision's congested corner that ran for two hours
+# in the maze router and then stopped with GRT-0232 (run R15).
+estimate_parasitics -placement
 global_route -start_incremental
 repair_design -slew_margin $::repair_slew_margin -cap_margin $::repair_cap_margin
-estimate_parasitics -placement
 separate_channels $channel_buffer channel_buffer_final
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(BUILD)/6_groute_congestion_final.rpt
