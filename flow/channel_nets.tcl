@@ -330,6 +330,33 @@ proc macro_pin_centre {inst} {
   return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
+# Global placement, with the spine's south band held to a lower density where there are gain tables.
+# In the final revision the shadow gain table (256 flops on the control clock) and the working table (256
+# flops on the core clock) were placed along the spine's south edge beside the AXI ports, at 85 to 106%
+# cell utilization in 50 um bins from x 1700 to 2250 um and y 0 to 150 um against the target of 72% (run
+# R15, tree stage). The crossing between the tables then took about 185 hold buffers at global route,
+# and the corner overflowed horizontally after the first repair (37 edges). A partial blockage over the
+# band makes the tables spread north. It stands only while the global placer runs: the detailed placer
+# takes a partial blockage as a full one and emptied the band in a trial. The base revision has no gain
+# tables and gets no band.
+proc global_placement_banded {density} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set band {}
+  if {[llength [get_cells -quiet *gain_table*_reg]] > 0} {
+    set array_east [lindex [channel_regions] 0]
+    set band [odb::dbBlockage_create $block $array_east 0 [[$block getDieArea] xMax] \
+      [expr {round($::gain_band_height * $dbu)}]]
+    $band setMaxDensity $::gain_band_density
+    puts [format "gain tables: south band of the spine from x %.1f um to y %.1f um held to %d%%" \
+      [expr {$array_east / double($dbu)}] $::gain_band_height $::gain_band_density]
+  }
+  global_placement -density $density
+  if {$band ne ""} {
+    odb::dbBlockage_destroy $band
+  }
+}
+
 # Moves each owned flop that global placement left outside its channel to the nearest point inside, and
 # each pin register to the nearest point of its channel to the macro pins it serves. Everything else is
 # then placed again around the owned flops, held in place.
@@ -380,7 +407,7 @@ proc anchor_channel_flops {density} {
   foreach inst [dict keys $owners] {
     $inst setPlacementStatus FIRM
   }
-  global_placement -density $density
+  global_placement_banded $density
   foreach inst [dict keys $owners] {
     $inst setPlacementStatus PLACED
   }

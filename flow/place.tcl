@@ -4,38 +4,13 @@ load_checkpoint $::env(BUILD)/3_pdn.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
-# room at the gain tables
-# In the final revision the shadow gain table (256 flops on the control clock) and the working table (256
-# flops on the core clock) were placed along the spine's south edge beside the AXI ports, at 85 to 106%
-# cell utilization in 50 um bins from x 1700 to 2250 um and y 0 to 150 um against the target of 72% (run
-# R15, tree stage). The crossing between the tables then took about 185 hold buffers at global route,
-# and the corner overflowed horizontally after the first repair (37 edges). A partial blockage over the
-# spine's south band lowers the density that global placement allows there, so that the tables spread
-# north. The detailed placer ignores it, and the base revision, which has no gain tables, does not get it.
-set gain_band_height 160.0
-set gain_band_density 60
-if {[llength [get_cells -quiet *gain_table*_reg]] > 0} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set array_east 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set array_east [expr {max($array_east, [[$inst getBBox] xMax])}]
-    }
-  }
-  set band [odb::dbBlockage_create $block $array_east 0 [[$block getDieArea] xMax] \
-    [expr {round($gain_band_height * $dbu)}]]
-  $band setMaxDensity $gain_band_density
-  puts [format "gain tables: south band of the spine from x %.1f um held to %d%% in global placement" \
-    [expr {$array_east / double($dbu)}] $gain_band_density]
-}
+source [file dirname [info script]]/channel_nets.tcl
 
 # global placement
 # timing-driven mode stays off because it fails on IHP once the flops are scan flops
-global_placement -density $place_density
+global_placement_banded $place_density
 
 # flops that serve one channel
-source [file dirname [info script]]/channel_nets.tcl
 report_crossing_nets [signal_nets]
 anchor_channel_flops $place_density
 report_crossing_nets [signal_nets]

@@ -28,6 +28,9 @@ set scan_chains_ctrl_clk 2
 
 # placement
 set place_density 0.72
+# the spine's south band in global placement where there are gain tables, see global_placement_banded
+set gain_band_height 160.0
+set gain_band_density 60
 set channel_buffer sg13g2_buf_4
 set port_buffer sg13g2_buf_2
 # units whose flops take a region from the data flow: the spine, or the channel of the macro named
