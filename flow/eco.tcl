@@ -8,6 +8,8 @@ load_checkpoint $eco_input.odb
 # Hold is repaired to the margin of global routing, since the router's extraction and sign-off's
 # differ by a few tens of picoseconds.
 set eco_hold_target $hold_margin
+# the buffer beside a driver that is over its slew or load limit after repair_design
+set eco_drive_buffer sg13g2_buf_8
 
 # parasitics of the routed database, from the SPEF that the routing stage wrote
 # Extraction drops the router's patches. Run in this session ahead of detailed routing, it left wires
@@ -46,14 +48,36 @@ proc unmark_congested_guides {} {
   return [llength $congested]
 }
 
+# Drivers over their slew or load limit on the extracted parasitics, from the flow's own check of the
+# limits. Each line of the report is read, and a line of no known form stops the stage.
+proc overloaded_drivers {report} {
+  report_check_types -max_slew -max_capacitance -violators > $report
+  set file [open $report]
+  set lines [split [read $file] \n]
+  close $file
+  set drivers [dict create]
+  foreach line $lines {
+    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit\s|^-+$} $line]} continue
+    if {![regexp {^(\S+)\s+-?[0-9.]+\s+-?[0-9.]+\s+-[0-9.]+ \(VIOLATED\)$} $line -> name]} {
+      utl::error FLW 56 "unread line in $report: $line"
+    }
+    set pin [get_pins $name]
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  return [dict values $drivers]
+}
+
 set setup_before [worst_slack max]
 set hold_before [worst_slack min]
+set electrical_before [llength [overloaded_drivers ${eco_output}_electrical_before.rpt]]
 check_antennas -report_file ${eco_output}_antenna_before.rpt
 set antennas_before [ant::antenna_violation_count]
-puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna violations" $setup_before $hold_before \
-  $antennas_before]
+puts [format "eco: before, setup %.3f ns, hold %.3f ns, %d antenna violations, %d drivers over a slew or load limit" \
+  $setup_before $hold_before $antennas_before $electrical_before]
 
-if {$setup_before >= 0.0 && $hold_before >= $eco_hold_target && $antennas_before == 0} {
+if {$setup_before >= 0.0 && $hold_before >= $eco_hold_target && $antennas_before == 0 && $electrical_before == 0} {
   puts "eco: no miss, routed database passes through"
   write_checkpoint $eco_output.odb
   foreach corner {slow fast} {
@@ -93,6 +117,20 @@ global_route -start_incremental -allow_congestion
 # global-route figures (run R14: 3.45 ns against the limit of 2.51 ns, 420 fF against 300), changed
 # 422 cells and left setup at -0.645 ns where the round without them reached -0.192 ns (run R14).
 repair_design
+# repair_design finds such drivers on the extracted parasitics but cannot buffer their nets there (it
+# has no estimate for the new wires, EST-0027). In run R16 two nor2_2 cells of the final revision in
+# channel 2 kept 608 and 443 fF on detoured wires to their cut buffers in channel 1 through both rounds.
+# Each driver still over a limit gets a strong buffer beside it, which then drives the long wire.
+set drive_buffers 0
+foreach driver [overloaded_drivers ${eco_output}_electrical_repair.rpt] {
+  set inst [sta::sta_to_db_inst [$driver instance]]
+  lassign [$inst getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  insert_buffer -net [get_nets -of_objects $driver] -buffer_cell $eco_drive_buffer \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_drive
+  incr drive_buffers
+}
+puts "eco: $drive_buffers buffers beside drivers over a slew or load limit"
 if {$setup_before < 0.0} {
   repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffer_removal
 }

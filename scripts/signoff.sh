@@ -60,9 +60,12 @@ wait
 
 # project checks on the final layout
 step column_chain scripts/column_chain.sh
-for design in $designs; do
-  build=build/$design
-  netlist=$build/views/$design.v
+# each revision's checks in one chain, the two chains side by side (the stricter antenna deck takes
+# half an hour a revision)
+design_checks() {
+  local design=$1
+  local build=build/$design
+  local netlist=$build/views/$design.v
   step floorplan_$design $openroad_python scripts/check_floorplan.py $build/final.odb \
     --settings flow/settings.tcl --outline $outline --limits signoff/$design.limits.toml
   step utilization_$design $openroad_python scripts/region_utilization.py $build/final.odb $outline
@@ -72,7 +75,11 @@ for design in $designs; do
   step check_views_$design make check_views DESIGN=$design
   step antenna_$design env THREADS=$threads scripts/antenna_strict.sh $build/final.gds kinoite_rsmp \
     $out/antenna_$design.lyrdb
+}
+for design in $designs; do
+  design_checks $design &
 done
+wait
 step match_outline $openroad_python scripts/match_outline.py build/kinoite_rsmp/final.odb \
   build/kinoite_rsmp_blur/final.odb
 step power_sources power_sources
