@@ -46,8 +46,17 @@ if {[llength [get_cells -quiet clkbuf_*]] == 0} {
 }
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
-estimate_parasitics -placement
+# CLOCK_SPEF names a SPEF file of each corner, with CORNER standing for the corner's name (the views'
+# build/DESIGN/views/DESIGN_CORNER.spef of the final layout); without it the parasitics are estimated
+if {[info exists ::env(CLOCK_SPEF)]} {
+  set spef [string map [list CORNER $corner] $::env(CLOCK_SPEF)]
+  read_spef $spef
+  set parasitics "parasitics from [file tail $spef]"
+} else {
+  source $::env(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+  estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
+}
 
 # latency of each register, midway between early and late arrival of the rising edge
 proc latency {pin} {
@@ -77,7 +86,7 @@ proc summary {label pins} {
 }
 
 set failed 0
-puts "corner $corner, [file tail $input], parasitics estimated from placement"
+puts "corner $corner, [file tail $input], $parasitics"
 puts [format "%-28s %6s  %-10s  %-11s  %-10s  %-10s" "" pins "" "insertion" "" ""]
 
 # registers by clock
