@@ -10,8 +10,8 @@ load_checkpoint $eco_input.odb
 set eco_hold_target $hold_margin
 # the buffer beside a driver that is over its slew or load limit after repair_design
 set eco_drive_buffer sg13g2_buf_8
-# buffers that repair_design may not use in a round, see below
-set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2}
+# buffers that repair_design may not use in a round, see below: the weak ones and the delay cells
+set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # parasitics of the routed database, from the SPEF that the routing stage wrote
 # Extraction drops the router's patches. Run in this session ahead of detailed routing, it left wires
@@ -118,10 +118,11 @@ global_route -start_incremental -allow_congestion
 # Margins of 40% on slew and load, tried because sign-off's extraction exceeded the resizer's
 # global-route figures (run R14: 3.45 ns against the limit of 2.51 ns, 420 fF against 300), changed
 # 422 cells and left setup at -0.645 ns where the round without them reached -0.192 ns (run R14).
-# repair_design takes only the strong buffers here. Its buffers get wire-load estimates on the extracted
-# parasitics (EST-0027), so their nets' length is unseen: in run R16's second round of the final
-# revision it put a sg13g2_buf_1 on a fanout violation that a diode had made, its net came out at 216 fF
-# once routed (1.1 ns slew), and setup fell from -0.045 to -0.829 ns.
+# repair_design takes only sg13g2_buf_4 and stronger here. Its buffers get wire-load estimates on the
+# extracted parasitics (EST-0027), so their nets' length is unseen, and it takes the smallest cell that
+# buffers: in run R16b's second round of the final revision it put a sg13g2_buf_1 on a fanout violation
+# that a diode had made, its net came out at 216 fF once routed (1.1 ns slew), and setup fell from -0.045
+# to -0.829 ns; with buf_1 and buf_2 barred it took a sg13g2_dlygate4sd3_1 there (run R16c, -1.118 ns).
 set_dont_use $eco_weak_buffers
 repair_design
 unset_dont_use $eco_weak_buffers
