@@ -4,7 +4,9 @@ Kinoite-RSMP is the reference-alignment resampler of a wafer and mask inspection
 
 ![final layout of the base revision, run R15: macros outlined with their pin edge in red, cells coloured by region](runs/layout_route_r15.png)
 
-The base revision `kinoite_rsmp` is signed off: run R15's final layout gives SIGNOFF PASS (`signoff run signoff/kinoite_rsmp.toml --record`, 29 checks passed, setup +0.142 ns, hold +0.070 ns, no slew or load pin over its limit). The block as a whole is not: the final revision stopped in global route of that run (see Status and `signoff/pending`), and no clean `make signoff` of both revisions at one commit has run yet. The final revision stopped in global route of that run, on congestion in the south-east corner (see Status and `signoff/pending`). Figures of run R14 stand where R15 has none yet.
+![final layout of the final revision, run R16a: the spine's south band, where the gain tables stand, is less dense than in R15](runs/layout_route_r16_blur.png)
+
+Status at this commit: the last SIGNOFF PASS is run R15's base revision (`signoff run signoff/kinoite_rsmp.toml --record`, 29 checks passed, setup +0.142 ns, hold +0.070 ns, no slew or load pin over its limit, commit 459d9c8). Run R16 built both revisions from an empty build folder with the flow changed since (record `runs/r16_both_revisions.rst`): the final revision now routes (no overflow at global route) and its first layout passed every sign-off check it reached except `electrical` (two drivers over their load limit). The ECO stage was changed twice after that, and the last part of the run (R16d, commit aeb88ae) reached the final layouts of both revisions with the flow's own timing at -0.030 ns (base) and -0.085 ns (final revision); their sign-off is not recorded at this commit (see Status and `signoff/pending`).
 
 ## Targets and results
 
@@ -20,8 +22,8 @@ Figures of the base revision unless stated, from the run named in each row (reco
 | utilization by region, placed (spine / ch1 / ch2 / ch3 / core) | spine at most 60% for the final revision (plan) | base 64.0 / 67.3 / 65.5 / 71.8 / 65.6 %, final revision 68.3 / 72.4 / 72.9 / 75.5 / 70.4 % | R15 |
 | SRAM read capture register to its pin | at most 100 um | base 41.8 um at most, 13.8 to 17.2 um mean per macro (R14: 842 um) | R15 |
 | nets joining two channels | none, or a few with a reason | base 0 after global route, with 161 more through the corridor | R15 |
-| global-route overflow | 0 | base 0; final revision 0 in the first route, 37 congested edges after the first repair, and the last repair stopped (GRT-0232) | R15 |
-| global-route setup against the routed layout at maximum RC | within about 0.2 ns | base -0.029 against -0.572 ns (R14: -0.040 against -1.481) | R15 |
+| global-route overflow | 0 | 0 in every route of both revisions (final revision R15: 37 congested edges after the first repair) | R16 |
+| global-route setup against the routed layout at maximum RC | within about 0.2 ns | base -0.029 against -0.551 ns; final revision -0.087 against -0.321 ns (R16b; R16a: -0.121 against -0.569) | R16 |
 | shapes outside the die | none | none on the base's final layout (R14: 43) | R15 |
 | setup, every mode and corner, sign-off | slack at least 0 | base +0.142 ns (R14: -0.040) | R15 |
 | hold, recovery and removal, sign-off | slack at least 0 | pass in every mode and corner, hold +0.070 ns | R15 |
@@ -49,12 +51,14 @@ Closed in this state:
 
 Open:
 
-- Base revision, run R15: SIGNOFF PASS with `--record`, which renewed `runs/signoff.csv` from this layout. Scan shift, the four-state check, the stricter antenna deck, the floorplan and utilization checks pass on this layout; its views, the views check and the match script did not run (the last needs the final revision). The flow's own timing read -0.053 ns where sign-off reads +0.142. Global route still reads 0.54 ns better than the routed layout (target about 0.2 ns), mostly coupling on crowded Metal5 buses that an average per-layer value does not capture.
-- The final revision, run R15: the route after global route's first repair left 37 congested edges in the south-east corner, where the register file, the gain table's shadow copy and the AXI pins meet (as in R14), and the last design-rule repair, on global-route parasitics, rerouted every net it touched for two and a half hours and stopped with GRT-0232. That repair needs placement estimates or a bound on its reroutes, and the corner needs room. The final revision has no routed layout from the current flow, and its views, checks and sign-off are open.
-- No `make signoff` has yet run from an empty build folder at one commit. Run R15's base layout was built at commits e22374b to a1da79a; the later change to the global-route stage only corrects its printed overflow count.
+- Run R16 (commit 7358746 to aeb88ae): the final revision's gain tables get room in global placement (a partial blockage over the spine's south band) and the last design-rule repair of global route runs on the fitted placement estimates. The final revision then had no overflow at any step of global route and one hold buffer there (R15: 37 congested edges, 265 hold buffers, and a stop with GRT-0232). Both revisions route with no violations.
+- R16a's final revision failed only `electrical` among the checks that ran: two sg13g2_nor2_2 drivers in channel 2 kept 608 and 443 fF on detoured corridor wires, which the ECO stage's `repair_design` could not buffer on extracted parasitics. The ECO stage now puts a sg13g2_buf_8 beside each driver still over a limit. In R16b and R16c the ECO stage's fanout repair (after diodes) put a sg13g2_buf_1, then a delay cell, on a critical net (-0.829 and -1.118 ns); it now takes only sg13g2_buf_4 and stronger.
+- R16d's final layouts (flow timing at maximum RC: base -0.030 ns, TNS -0.030; final revision -0.085 ns, TNS -0.397) had not finished sign-off when this commit was written, so no sign-off verdict, views check or project check of them is recorded here. The base revision's R16 layout is not the one that R15 signed off.
+- The final revision's global-route repair is not repeatable: from the same inputs R16a ended at -0.121 ns and R16b at -0.087 ns (the base repeated exactly). Not investigated.
+- The last `make signoff` from an empty build folder at one commit (R16b, c3bb389) was stopped at sign-off; R16c and R16d reran the ECO stage onwards in that folder. A clean run at the release commit, and release 1.0, are open.
 - The tile former's slots still straddle the channel-3 mouth. Holding them whole, with the scheduler and inverse engine in the spine, cost 32% more placed wire and 9,737 overflows (run R15), and was dropped.
 - Core clock insertion is 3.56 to 3.64 ns by region on the fitted estimates in the tree stage against the plan's 2.3 ns, and sign-off reads a mean latency of 3.58 ns with 0.631 ns of skew (port skew 0.227 ns) on R15's base, against the 0.3 ns target. Port buffers and the spine's root at the centre of its registers were adopted from run T1; the non-default rule on trunk wires and one buffered clock gate per register group were not tried.
-- The control clock is matched before global route at both corners (late arrivals for slow, early ones for fast); in run R15 the base came out +0.894 / +0.218 ns late before the match and the final revision +1.712 / +0.451 ns.
+- The control clock is matched before global route at both corners (late arrivals for slow, early ones for fast); in run R16 the base came out +0.894 / +0.218 ns late before the match (6 of 26 stages taken out) and the final revision +0.417 / +0.099 ns (3 of 20).
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate, so the outline is larger than the plan's 2140 x 1427 um, and the spine of the final revision holds 68.3% placed against the plan's 60%.
 - No diodes stand beside the SRAM pins: the kit's SRAM LEF carries antenna values, so the router's check and repair see those nets, and the stricter antenna deck runs on each GDS instead.
@@ -66,7 +70,7 @@ The design is one flat level, so the flat timing of a hierarchy does not apply.
 
 Tools, all expected on the machine: the `signoff` command (the project's sign-off; `signoff help` explains it), Yosys with `read_slang`, OpenROAD, Verilator, Python 3 with NumPy, GNU make, and the IHP SG13G2 kit in `$PDK_ROOT`.
 
-The test command is `make ci` (CI runs it through `.ci/run`). It checks the model against the committed cases, runs sign-off's lock, design, bench, coverage and mutant checks for both revisions, runs the flow through placement for both, the floorplan check, the timing report, sign-off's early checks on each placed database, the column-chain simulation, the scan shift, the four-state reset check and the unit harnesses. It took 19 minutes on 15 cores at commit dadb746.
+The test command is `make ci` (CI runs it through `.ci/run`). It checks the model against the committed cases, runs sign-off's lock, design, bench, coverage and mutant checks for both revisions, runs the flow through placement for both, the floorplan check, the timing report, sign-off's early checks on each placed database, the column-chain simulation, the scan shift, the four-state reset check and the unit harnesses. It took 19 minutes on 15 cores at commit dadb746, and 39 minutes at commit aeb88ae while an ECO run shared the cores.
 
 | command | does |
 |---|---|
