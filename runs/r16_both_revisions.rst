@@ -66,3 +66,40 @@ Stages of R16b (layout stages, both revisions side by side from an empty build f
      - -0.085 (TNS -0.397), hold fast +0.080; 14 cells, 147 nets
 
 The wall times of R16b are longer than R16a's for the same work, and were not looked into. The flow's setup figure is the flow's own extraction at maximum RC; in R15 sign-off read the base 0.195 ns better than the flow did.
+
+Sign-off of R16d
+----------------
+``make signoff SIGNOFF_ARGS=--record`` in the clone at aeb88ae (sign-off 2,096 s and 2,143 s, side by side)::
+
+    SIGNOFF PASS kinoite_rsmp: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+    SIGNOFF PASS kinoite_rsmp_blur: 30 passed; not applicable: rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (sign-off)
+     - base, R15
+     - base, R16d
+     - final revision, R16d
+   * - setup slack, worst mode and corner (ns)
+     - +0.142
+     - +0.205
+     - +0.067
+   * - hold slack (ns)
+     - +0.070
+     - +0.073
+     - +0.034
+   * - power at the bench workload (mW)
+     - 97.0
+     - 97.0
+     - 99.2
+   * - routed wire (m)
+     - 3.02
+     - 3.02
+     - 3.46
+   * - cell area (um², sign-off's figure)
+     - 1.0213e6
+     - 1.0214e6
+     - 1.1026e6
+
+Project checks of the same ``make signoff``, as far as they had run when this was written: column chain, floorplan, utilization, area by cause, scan shift through all 24 chains and the four-state check passed for both revisions. The views check, the stricter antenna deck, the match script and the feed-point check had not finished.

@@ -6,7 +6,7 @@ Kinoite-RSMP is the reference-alignment resampler of a wafer and mask inspection
 
 ![final layout of the final revision, run R16a: the spine's south band, where the gain tables stand, is less dense than in R15](runs/layout_route_r16_blur.png)
 
-Status at this commit: the last SIGNOFF PASS is run R15's base revision (`signoff run signoff/kinoite_rsmp.toml --record`, 29 checks passed, setup +0.142 ns, hold +0.070 ns, no slew or load pin over its limit, commit 459d9c8). Run R16 built both revisions from an empty build folder with the flow changed since (record `runs/r16_both_revisions.rst`): the final revision now routes (no overflow at global route) and its first layout passed every sign-off check it reached except `electrical` (two drivers over their load limit). The ECO stage was changed twice after that, and the last part of the run (R16d, commit aeb88ae) reached the final layouts of both revisions with the flow's own timing at -0.030 ns (base) and -0.085 ns (final revision); their sign-off is not recorded at this commit (see Status and `signoff/pending`).
+Both revisions are signed off on run R16d's final layouts, flow commit aeb88ae: `signoff run signoff/kinoite_rsmp.toml --record` gives SIGNOFF PASS (29 checks; setup +0.205 ns, hold +0.073 ns, power 97.0 mW) and `signoff run signoff/kinoite_rsmp_blur.toml --record` gives SIGNOFF PASS (30 checks, frozen outline against the base included; setup +0.067 ns, hold +0.034 ns, power 99.2 mW), run by `make signoff`, which renewed `runs/signoff.csv`. The layout was not built at one commit from an empty build folder: the folder started empty at commit c3bb389 (R16b), and the ECO stage onwards was run again at aeb88ae (R16d), the stages before it having the same inputs at both commits. Release 1.0 has not been made (see Status). Record: `runs/r16_both_revisions.rst`.
 
 ## Targets and results
 
@@ -53,7 +53,7 @@ Open:
 
 - Run R16 (commit 7358746 to aeb88ae): the final revision's gain tables get room in global placement (a partial blockage over the spine's south band) and the last design-rule repair of global route runs on the fitted placement estimates. The final revision then had no overflow at any step of global route and one hold buffer there (R15: 37 congested edges, 265 hold buffers, and a stop with GRT-0232). Both revisions route with no violations.
 - R16a's final revision failed only `electrical` among the checks that ran: two sg13g2_nor2_2 drivers in channel 2 kept 608 and 443 fF on detoured corridor wires, which the ECO stage's `repair_design` could not buffer on extracted parasitics. The ECO stage now puts a sg13g2_buf_8 beside each driver still over a limit. In R16b and R16c the ECO stage's fanout repair (after diodes) put a sg13g2_buf_1, then a delay cell, on a critical net (-0.829 and -1.118 ns); it now takes only sg13g2_buf_4 and stronger.
-- R16d's final layouts (flow timing at maximum RC: base -0.030 ns, TNS -0.030; final revision -0.085 ns, TNS -0.397) had not finished sign-off when this commit was written, so no sign-off verdict, views check or project check of them is recorded here. The base revision's R16 layout is not the one that R15 signed off.
+- R16d's final layouts (flow timing at maximum RC: base -0.030 ns; final revision -0.085 ns, TNS -0.397): SIGNOFF PASS for both revisions (setup +0.205 / +0.067 ns, hold +0.073 / +0.034 ns). The column chain, floorplan, utilization, area, scan shift (all 24 chains, both revisions) and four-state checks passed on them in `make signoff`; the views check, the stricter antenna deck, the match script and the feed-point check were still running when this commit was written and are not recorded here.
 - The final revision's global-route repair is not repeatable: from the same inputs R16a ended at -0.121 ns and R16b at -0.087 ns (the base repeated exactly). Not investigated.
 - The last `make signoff` from an empty build folder at one commit (R16b, c3bb389) was stopped at sign-off; R16c and R16d reran the ECO stage onwards in that folder. A clean run at the release commit, and release 1.0, are open.
 - The tile former's slots still straddle the channel-3 mouth. Holding them whole, with the scheduler and inverse engine in the spine, cost 32% more placed wire and 9,737 overflows (run R15), and was dropped.
