@@ -102,4 +102,10 @@ Sign-off of R16d
      - 1.0214e6
      - 1.1026e6
 
-Project checks of the same ``make signoff``, as far as they had run when this was written: column chain, floorplan, utilization, area by cause, scan shift through all 24 chains and the four-state check passed for both revisions. The views check, the stricter antenna deck, the match script and the feed-point check had not finished.
+Project checks of the same ``make signoff``, as far as they had run when this was written: column chain, floorplan, utilization, area by cause, scan shift through all 24 chains and the four-state check passed for both revisions. The views check passed for the base (worst model difference +39 ps, func and shift at slow) and failed for the final revision on one port::
+
+    FAIL timing func_slow aln_ready setup: flat 0.552 ns, model 0.488 ns (-63 ps)
+    FAIL timing shift_slow aln_ready setup: flat 32.219 ns, model 32.155 ns (-63 ps)
+    check_views: FAIL, 2 differences (timing 2)
+
+The stricter antenna deck, the match script and the feed-point check had not finished.
