@@ -53,7 +53,7 @@ Open:
 
 - Run R16 (commit 7358746 to aeb88ae): the final revision's gain tables get room in global placement (a partial blockage over the spine's south band) and the last design-rule repair of global route runs on the fitted placement estimates. The final revision then had no overflow at any step of global route and one hold buffer there (R15: 37 congested edges, 265 hold buffers, and a stop with GRT-0232). Both revisions route with no violations.
 - R16a's final revision failed only `electrical` among the checks that ran: two sg13g2_nor2_2 drivers in channel 2 kept 608 and 443 fF on detoured corridor wires, which the ECO stage's `repair_design` could not buffer on extracted parasitics. The ECO stage now puts a sg13g2_buf_8 beside each driver still over a limit. In R16b and R16c the ECO stage's fanout repair (after diodes) put a sg13g2_buf_1, then a delay cell, on a critical net (-0.829 and -1.118 ns); it now takes only sg13g2_buf_4 and stronger.
-- R16d's final layouts (flow timing at maximum RC: base -0.030 ns; final revision -0.085 ns, TNS -0.397): SIGNOFF PASS for both revisions (setup +0.205 / +0.067 ns, hold +0.073 / +0.034 ns). The column chain, floorplan, utilization, area, scan shift (all 24 chains, both revisions) and four-state checks passed on them in `make signoff`; the views check passed for the base (LEF and GDS agree with the database; every model within 50 ps, worst +39 ps) and FAILED for the final revision: the LEF and GDS agree, but at the slow corner the model's setup slack on `aln_ready` is 63 ps below the flat block's (0.488 against 0.552 ns in func, the same in shift), against the check's 50 ps. The model is pessimistic there, and the cause is not yet found. The stricter antenna deck, the match script and the feed-point check were still running when this commit was written and are not recorded here.
+- R16d's final layouts (flow timing at maximum RC: base -0.030 ns; final revision -0.085 ns, TNS -0.397): SIGNOFF PASS for both revisions (setup +0.205 / +0.067 ns, hold +0.073 / +0.034 ns). The column chain, floorplan, utilization, area, scan shift (all 24 chains, both revisions) and four-state checks passed on them in `make signoff`; the views check passed for the base (LEF and GDS agree with the database; every model within 50 ps, worst +39 ps) and FAILED for the final revision: the LEF and GDS agree, but at the slow corner the model's setup slack on `aln_ready` is 63 ps below the flat block's (0.488 against 0.552 ns in func, the same in shift), against the check's 50 ps. The model is pessimistic there, and the cause is not yet found. The stricter antenna deck passed on both GDS files (base: 6 gates between 200 and 220; final revision: 2; none above), the match script passed on the two final layouts, and so did the feed-point check. The two revisions' LEF files are identical apart from comment lines. `make signoff` ended with 20 of its steps passed and 1 failed (the final revision's views check).
 - The final revision's global-route repair is not repeatable: from the same inputs R16a ended at -0.121 ns and R16b at -0.087 ns (the base repeated exactly). Not investigated.
 - The last `make signoff` from an empty build folder at one commit (R16b, c3bb389) was stopped at sign-off; R16c and R16d reran the ECO stage onwards in that folder. A clean run at the release commit, and release 1.0, are open.
 - The tile former's slots still straddle the channel-3 mouth. Holding them whole, with the scheduler and inverse engine in the spine, cost 32% more placed wire and 9,737 overflows (run R15), and was dropped.
