@@ -98,6 +98,17 @@ if {$stage eq "delays"} {
     return $scaled$line
   }
 
+  # each (min::max) pair of a line as (min::min)
+  proc early_checks {line} {
+    set early ""
+    while {[regexp -indices {\(([-0-9.e]+)::([-0-9.e]+)\)} $line pair low high]} {
+      set low [string range $line {*}$low]
+      append early [string range $line 0 [lindex $pair 0]-1] "(${low}::${low})"
+      set line [string range $line [lindex $pair 1]+1 end]
+    }
+    return $early$line
+  }
+
   set input_ports {}
   foreach port [all_inputs] {
     dict set input_ports [get_full_name $port] 1
@@ -125,6 +136,57 @@ if {$stage eq "delays"} {
   # driver is left out only in the file for its own output, so that paths through it to other outputs
   # keep the specification's load on it.
   write_sdf -digits 6 -no_timestamp -no_version $delays.sdf
+
+  # non-unate arcs by input edge
+  # write_sdf gives an arc set one value for each output edge, so a non-unate set (an XOR input, a
+  # mux select) keeps only the delay of its last input edge, and read_sdf sets that value on both
+  # edges. In run R16 this made an XNOR's rising input 67 ps slower in the model than in the block.
+  # Each unconditional non-unate set is therefore written again here, one line for each input edge,
+  # from the delays of its own arcs (in ns, as the file's TIMESCALE).
+  set edge_lines {}
+  set non_unate_masters {}
+  foreach pin [get_pins -of_objects [get_cells *] -filter "direction==output"] {
+    set instance [$pin instance]
+    set master [get_property $instance ref_name]
+    if {[dict exists $non_unate_masters $master] && ![dict get $non_unate_masters $master]} continue
+    set found 0
+    foreach vertex [$pin vertices] {
+      set edges [$vertex in_edge_iterator]
+      while {[$edges has_next]} {
+        set edge [$edges next]
+        if {[$edge role] ne "combinational" || [$edge sense] ne "non_unate"} continue
+        set found 1
+        set from [get_property [$edge from_pin] lib_pin_name]
+        set to [get_property [$edge to_pin] lib_pin_name]
+        set name [get_full_name $instance]
+        if {[$edge cond] ne ""} {
+          utl::error FLW 68 "$name $from -> $to: a conditional non-unate arc set, which the model's delays cannot take"
+        }
+        set arc_delays {}
+        foreach arc [$edge timing_arcs] {
+          set values [$edge arc_delays $arc]
+          if {[llength $values] != 2} {
+            utl::error FLW 69 "$name $from -> $to: [llength $values] delays for an arc, expected min and max"
+          }
+          dict set arc_delays [$arc from_edge_name]_[$arc to_edge_name] \
+            [format "(%.6f::%.6f)" [expr {[lindex $values 0] * 1e9}] [expr {[lindex $values 1] * 1e9}]]
+        }
+        set lines {}
+        foreach {input edge_name} {rise posedge fall negedge} {
+          foreach output {rise fall} {
+            if {![dict exists $arc_delays ${input}_$output]} {
+              utl::error FLW 70 "$name $from -> $to: no $input to $output arc in a non-unate set"
+            }
+          }
+          lappend lines "    (IOPATH ($edge_name $from) $to [dict get $arc_delays ${input}_rise]\
+            [dict get $arc_delays ${input}_fall])"
+        }
+        dict set edge_lines [list $name $from $to] $lines
+      }
+      $edges finish
+    }
+    dict set non_unate_masters $master $found
+  }
   set source [open $delays.sdf]
   set sinks {}
   foreach kind {folded own shared} {
@@ -133,7 +195,7 @@ if {$stage eq "delays"} {
   set section ""
   set instance ""
   set condition ""
-  set counts {ports 0 drivers 0}
+  set counts {ports 0 drivers 0 edges 0}
   while {[gets $source line] >= 0} {
     regexp {^\s*\(INSTANCE\s*([^)]*)\)} $line -> instance
     regexp {^\s*\((DELAY|TIMINGCHECK)\M} $line -> section
@@ -141,42 +203,64 @@ if {$stage eq "delays"} {
       set condition $line
       continue
     }
-    set kinds {folded own shared}
-    set derate {}
-    if {$section eq "DELAY" && [regexp {^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)} $line -> from to]} {
-      if {[dict exists $input_ports $from]} {
-        set kinds {}
-        dict incr counts ports
-      } elseif {[dict exists $outputs $to]} {
-        set kinds [expr {[lindex [dict get $outputs $to] 1] ? {folded own} : {folded}}]
-      }
-      set derate [dict get $derates net_delay]
-    } elseif {$section eq "DELAY" && [regexp {^\s*\(IOPATH\s+\S+\s+(\S+)} $line -> to]} {
-      if {[dict exists $own_drivers $instance $to]} {
-        set kinds {folded}
-        dict incr counts drivers
-      } elseif {[dict exists $all_drivers $instance $to]} {
-        set kinds {folded own}
-        dict incr counts drivers
-      }
-      set derate [dict get $derates cell_delay]
+    # hold and removal checks at their early value
+    # read_sdf sets a check's late value on both sides under on-chip variation, so the block's hold
+    # times, taken on early slews, would come back as the late ones (37 ps apart in run R16).
+    if {$section eq "TIMINGCHECK" && [regexp {^\s*\((HOLD|REMOVAL)\M} $line]} {
+      set line [early_checks $line]
     }
-    foreach kind $kinds {
-      if {$kind eq "folded" && $derate ne ""} {
-        puts [dict get $sinks $kind] $condition[scale_delays $line [dict get $derate early] [dict get $derate late]]
-      } else {
-        puts [dict get $sinks $kind] $condition$line
+    set lines [list $line]
+    if {$section eq "DELAY" && $condition eq "" && [regexp {^\s*\(IOPATH\s+(\S+)\s+(\S+)} $line -> from to]} {
+      set key [list [string map {\\ ""} $instance] $from $to]
+      if {[dict exists $edge_lines $key]} {
+        set lines [dict get $edge_lines $key]
+        dict unset edge_lines $key
+        dict incr counts edges
+      }
+    }
+    foreach line $lines {
+      set kinds {folded own shared}
+      set derate {}
+      if {$section eq "DELAY" && [regexp {^\s*\(INTERCONNECT\s+(\S+)\s+(\S+)} $line -> from to]} {
+        if {[dict exists $input_ports $from]} {
+          set kinds {}
+          dict incr counts ports
+        } elseif {[dict exists $outputs $to]} {
+          set kinds [expr {[lindex [dict get $outputs $to] 1] ? {folded own} : {folded}}]
+        }
+        set derate [dict get $derates net_delay]
+      } elseif {$section eq "DELAY" && [regexp {^\s*\(IOPATH\s+(?:\((?:posedge|negedge)\s+\S+\)|\S+)\s+(\S+)} $line -> to]} {
+        if {[dict exists $own_drivers $instance $to]} {
+          set kinds {folded}
+          dict incr counts drivers
+        } elseif {[dict exists $all_drivers $instance $to]} {
+          set kinds {folded own}
+          dict incr counts drivers
+        }
+        set derate [dict get $derates cell_delay]
+      }
+      foreach kind $kinds {
+        if {$kind eq "folded" && $derate ne ""} {
+          puts [dict get $sinks $kind] $condition[scale_delays $line [dict get $derate early] [dict get $derate late]]
+        } else {
+          puts [dict get $sinks $kind] $condition$line
+        }
       }
     }
     set condition ""
   }
   close $source
+  if {[dict size $edge_lines]} {
+    utl::error FLW 71 "[dict size $edge_lines] non-unate arc sets not found in $delays.sdf, first\
+      [lindex [dict keys $edge_lines] 0]"
+  }
   dict for {kind sink} $sinks {
     close $sink
   }
   file delete $delays.sdf
   puts "delays folded with derates [dict get $derates cell_delay early] and [dict get $derates cell_delay late],\
-    [dict get $counts ports] input port wires and [dict get $counts drivers] output driver arcs left out"
+    [dict get $counts ports] input port wires and [dict get $counts drivers] output driver arcs left out,\
+    [dict get $counts edges] non-unate arc sets written by input edge"
 } else {
   # model
   # It is timed from the written delays with no driver, no load and no derate, so that the chip's own

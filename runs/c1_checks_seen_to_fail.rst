@@ -54,3 +54,6 @@ Each check that the project writes was run once on a bad input, in a scratch cop
    * - unit harnesses in ``tests/unit``
      - an injected expected value (``+inject``), hand-made faults in each unit's RTL
      - each caught
+   * - ``flow/views_timing.tcl``, delays stage (non-unate arcs written by input edge)
+     - a copy of the script that adds one arc set of an instance that the block does not have (``no_such_instance A Y``), on run R17's final layout of the final revision, func mode, slow corner
+     - "FLW-0071 1 non-unate arc sets not found", exit 1
