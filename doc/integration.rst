@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Kinoite-RSMP is delivered as a hard block of 2,305.44 by 1,537.02 um in IHP SG13G2. Its signals are routed on Metal2 to Metal5, and its supply grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip, which crosses the block on it and feeds the block's supply stripes from it. Both revisions have the same outline, pins, supply pins and keep-out, so the chip's floorplan does not change with the revision. The figures in these notes are of the base revision unless a table names the final revision.
+Kinoite-RSMP is delivered as a hard block of 2,305.44 by 1,537.02 um in IHP SG13G2. Its signals are routed on Metal2 to Metal5, and its supply grid uses Metal5 and TopMetal1. TopMetal2 is left to the chip, which crosses the block on it and feeds the block's supply stripes from it. Both revisions have the same outline, pins, supply pins and keep-out, so the chip's floorplan does not change with the revision. Each figure in these notes names its run and revision. The figures of run R17 are of the layouts of release 1.0 (see the README).
 
 Pins
 ----
@@ -121,26 +121,43 @@ Clocks
 
 ``ctrl_clk`` comes from the chip's divider of ``clk``, and every rising edge of it coincides with a rising edge of ``clk``. The block exchanges register values between the two clocks without synchronizers, so the two ports must arrive aligned. The block is closed with an allowance of 0.3 ns of skew between the rising edges at ``clk`` and ``ctrl_clk``, early or late, in setup and hold, in both modes. The chip must keep the skew between the two ports within that allowance at every corner, on-chip variation included. A larger skew can let a register value race across the crossing, and the block's timing model does not show that path.
 
-Inside the block each clock has its own tree, and the control tree is delayed at its root to the core clock's arrival at the core registers that exchange data with it. The table gives each clock's mean arrival at the block's registers after the edge at its port. The mean over all control registers lies 0.75 ns after the core's at the slow corner in run R14, against the plan's match at the exchange registers, so the figures are given as measured rather than as the alignment the chip must provide at the ports.
+Inside the block each clock has its own tree, and the control tree is delayed at its root to the core clock's arrival at the core registers that exchange data with it. The table gives each clock's arrival at the block's registers after the edge at its port, from the extracted parasitics of each corner (``make clock_report`` with ``CLOCK_SPEF``). The mean over all control registers lies 0.27 ns (base) and 0.14 ns (final revision) after the core's mean at the slow corner. The figures are given as measured rather than as the alignment the chip must provide at the ports, which the allowance above sets.
 
-.. list-table:: Mean clock arrival at the block's registers, from the port (ns)
+.. list-table:: Clock arrival at the block's registers, from the port, run R17 (ns, mean with minimum and maximum)
    :header-rows: 1
 
-   * - clock
-     - run
+   * - revision
+     - clock
+     - registers
      - slow
      - typ
      - fast
-   * - ``core_clk``
-     - R14
-     - 3.265
-     - 2.046
-     - 1.377
-   * - ``ctrl_clk``
-     - R14
-     - 4.015
-     - 2.439
-     - 1.568
+   * - base
+     - ``core_clk``
+     - 7,842
+     - 3.285 (3.045 to 3.669)
+     - 2.066 (1.918 to 2.268)
+     - 1.403 (1.274 to 1.505)
+   * - base
+     - ``ctrl_clk``
+     - 62
+     - 3.552 (3.527 to 3.561)
+     - 2.177 (2.163 to 2.186)
+     - 1.430 (1.420 to 1.437)
+   * - final
+     - ``core_clk``
+     - 8,171
+     - 3.206 (2.956 to 3.502)
+     - 2.020 (1.855 to 2.225)
+     - 1.371 (1.247 to 1.527)
+   * - final
+     - ``ctrl_clk``
+     - 324
+     - 3.346 (3.270 to 3.410)
+     - 2.065 (2.016 to 2.107)
+     - 1.369 (1.334 to 1.421)
+
+The registers on the ports that carry a budget see a narrower spread: at the slow corner the ``ref_*``, ``off_*`` and ``aln_*`` registers of the base arrive between 3.194 and 3.491 ns, and those of the final revision between 3.028 and 3.306 ns. The core clock's spread over all registers (0.624 ns base, 0.546 ns final revision, at slow) is larger than the 0.3 ns that the plan sets for it; the block's timing includes it.
 
 Resets
 ------
@@ -174,11 +191,11 @@ The flops of each clock are shared out evenly over its chains, with at most 400 
      - chains 0 to 21
      - chains 22 and 23
    * - base
-     - R13
+     - R17
      - 356 or 357 (7,842 flops)
      - 31 (62 flops)
    * - final
-     - R13
+     - R17
      - 371 or 372 (8,171 flops)
      - 162 (324 flops)
 
@@ -196,24 +213,28 @@ Static IR drop was analysed with the supply fed where the chip's straps are assu
 
 The IR figures are estimates, because the analysis sees each SRAM only as its abstract, without the grid inside the macro. Power is taken at the typical corner over the testbench's workload. The kit models the SRAM's timing and power at all three corners, so the timing and power figures rest on full models.
 
-.. list-table::
+.. list-table:: Run R17b, sign-off's figures
    :header-rows: 1
 
    * - figure
-     - run
-     - block
+     - base
+     - left for the chip's grid
+     - final revision
      - left for the chip's grid
    * - IR drop on VDD (estimate)
-     - R14
-     - 1.11% (13.3 mV)
-     - 1.89% (22.7 mV)
+     - 1.13% (13.6 mV)
+     - 1.87% (22.4 mV)
+     - 1.10% (13.3 mV)
+     - 1.90% (22.7 mV)
    * - IR drop on VSS (estimate)
-     - R14
-     - 0.16% (1.95 mV)
-     - 2.84% (34.0 mV)
-   * - power, typical corner
-     - R14
-     - 96.8 mW
+     - 0.14% (1.72 mV)
+     - 2.86% (34.3 mV)
+     - 0.15% (1.85 mV)
+     - 2.85% (34.2 mV)
+   * - power, typical corner, bench workload
+     - 97.0 mW (clock 26.7, SRAMs 15.4)
+     -
+     - 99.2 mW (clock 27.2, SRAMs 15.4)
      -
 
 Antennas
@@ -228,13 +249,13 @@ The kit's SRAM LEF carries ANTENNAGATEAREA 0.20085 um² on the signal inputs and
      - run
      - result
    * - sign-off antenna check, after the ECO stage
-     - R14
-     - 0 nets
+     - R17b
+     - 0 nets in either revision
    * - stricter deck on the GDS
-     - R8
-     - 5 gates at ratios 200.6 to 209.3, none above 220
+     - R17b
+     - base: 6 gates at ratios 200.3 to 205.0; final revision: 4 gates at 200.2 to 200.7; none above 220
 
-The block's LEF pins carry no antenna values (checked on the LEF of run R8). A router that works from the abstract therefore sees neither the gate behind an input pin nor the driver behind an output pin. Behind each input pin stands the input of a buffer (sg13g2_buf_2 has a gate area of 0.2132 um²), or on ``clk`` and ``ctrl_clk`` the first clock buffers. The chip's wire to an input pin adds to the metal on that gate, and at a ratio of 200 a sg13g2_buf_2 input takes about 43 um² of metal, summed over the layers, before a diffusion must join its net. The chip must check every net that reaches a block pin with the block's GDS in place, by running the kit's antenna deck on the merged layout, or must place a diode (sg13g2_antennanp) beside every input pin. On the nets from the block's outputs a check from the LEF alone counts no diffusion, which is safe.
+The block's LEF pins carry no antenna values (checked on the LEF files of both revisions in run R17). A router that works from the abstract therefore sees neither the gate behind an input pin nor the driver behind an output pin. Behind each input pin stands the input of a buffer (sg13g2_buf_2 has a gate area of 0.2132 um²), or on ``clk`` and ``ctrl_clk`` the first clock buffers. The chip's wire to an input pin adds to the metal on that gate, and at a ratio of 200 a sg13g2_buf_2 input takes about 43 um² of metal, summed over the layers, before a diffusion must join its net. The chip must check every net that reaches a block pin with the block's GDS in place, by running the kit's antenna deck on the merged layout, or must place a diode (sg13g2_antennanp) beside every input pin. On the nets from the block's outputs a check from the LEF alone counts no diffusion, which is safe.
 
 Revisions
 ---------
@@ -310,4 +331,36 @@ Views
 
 Each SPEF file is extracted with the kit's nominal rules. The slow and fast files are then scaled by the ratios of the kit's maximum and minimum rule sets to its nominal set, measured on the layout of run R8.
 
+The model's delays are the flat block's at the corner, with the extracted parasitics: they are written to a delay file from the block's timing and read back before the model is made. A non-unate arc (an XOR input, a mux select) is written with one delay for each input edge, and each hold and removal check with its early value, because the delay file would otherwise keep one value for both edges and the late value of every check (the first made the final revision's model 63 ps pessimistic at ``aln_ready`` in run R16, the second 37 ps optimistic in hold).
+
 The timing model is taken from the clock port, so its arcs include the block's clock insertion, and it carries no driver on the inputs and no load on the outputs, so that the chip's own driver and load apply through its tables. Its input setup and hold arcs include the block's derates of 5% early and late on cells and wires. Its clock-to-output arcs are nominal, and the chip derates them like any cell. The model has a single clock-to-output table for each output, taken from the late path, so a hold check at the chip's registers against the model is optimistic, and ``make check_views`` does not compare it. The chip must check hold on paths out of the block with the netlist and SPEF in place of the model, or rely on the output hold requirement of 0 ns under Port timing, which the block meets. The reset ports are bounded inside the block by a delay limit that the model cannot express, so the model's arcs on them are not compared with the block.
+
+``make check_views`` on the final layouts of run R17 (R17b) compared 469 port slacks of the base and 480 of the final revision in each mode and corner (124 left out in each, as above). The largest differences, model minus block, in ps (a positive one is the model's optimism):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - base, setup
+     - base, hold
+     - final revision, setup
+     - final revision, hold
+   * - slow
+     - +3 (``off_dx[10]``)
+     - +1 (``scan_in[19]``)
+     - +3 (``ref_eol``)
+     - +1 (``scan_in[21]``)
+   * - typ
+     - +2 (``ref_data[49]``)
+     - 0 (``scan_in[19]``)
+     - +2 (``ref_eol``)
+     - 0 (``scan_in[21]``)
+   * - fast
+     - +2 (``ref_data[51]``)
+     - 0 (``s_axi_awaddr[8]``)
+     - +2 (``off_dx[6]``)
+     - 0 (``s_axi_araddr[9]``)
+
+The shift mode gives the same figures. The LEF and GDS of each revision agree with its database, and the two revisions' LEF files have the same size, pins and pin shapes.
+
+The model's input setup and hold arcs are single values, not tables of the input slew: they hold the block's delays with the specification's driver, sg13g2_buf_4, on the input. A chip driver with a much slower edge lengthens the delay of the input's port buffer, which the model does not show.
