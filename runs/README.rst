@@ -247,7 +247,7 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      - 832,688
 
-Runs R4 to R17 have records of their own (``r4_channel_nets.rst``, which also covers P4, ``r5_slot_corridor.rst``, ``r6_groute_adjustments.rst``, ``r7_diode_antenna_repair.rst``, ``r8_first_routed_signoff.rst``, ``r9_register_array_netlist.rst``, ``r13_data_flow_placement.rst``, which also covers R10 to R12, ``r14_both_revisions.rst``, ``r15_correlated_estimates.rst``, ``r16_both_revisions.rst`` and ``r17_release.rst``). So have T1 (``t1_clock_tree_diagnosis.rst``), a clock-tree study that was not adopted, and L2 (``l2_register_arrays.rst``), a synthesis change checked by sign-off's RTL check alone. Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
+Runs R4 to R17 have records of their own (``r4_channel_nets.rst``, which also covers P4, ``r5_slot_corridor.rst``, ``r6_groute_adjustments.rst``, ``r7_diode_antenna_repair.rst``, ``r8_first_routed_signoff.rst``, ``r9_register_array_netlist.rst``, ``r13_data_flow_placement.rst``, which also covers R10 to R12, ``r14_both_revisions.rst``, ``r15_correlated_estimates.rst``, ``r16_both_revisions.rst`` and ``r17_release.rst``). So have T1 (``t1_clock_tree_diagnosis.rst``), a clock-tree study that was not adopted, T2 (``t2_clock_skew_sources.rst``), a study of the core clock's skew on R17's base, and L2 (``l2_register_arrays.rst``), a synthesis change checked by sign-off's RTL check alone. Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
 ``layout_place.png`` is the base revision after placement in the floorplan of run R5, written by ``make picture`` at commit 8780b4c: macros in grey, the routing corridor between the slots in white, the keep-out outlined in red.
 

@@ -1,0 +1,61 @@
+T2: where the core clock's skew comes from, and what a non-default rule changes before routing
+================================================================================================
+
+A study on run R17's base revision, at commit cdc8093; nothing of it was adopted.
+
+Non-default rule on the tree
+----------------------------
+The tree stage (``flow/cts.tcl``) was run again from R17's placed database with ``clock_tree_synthesis -apply_ndr root_only`` and with ``-apply_ndr full`` in place of ``none``, each in a scratch folder. ``make clock_report``'s script on the three tree databases, on the placement estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - core_clk at slow: min / mean / max, skew (ns)
+     - core_clk at fast: skew (ns)
+     - setup at slow after the tree stage (ns)
+   * - R17 (``none``)
+     - 3.130 / 3.400 / 3.613, 0.483
+     - 0.298
+     - +0.036
+   * - ``root_only``
+     - 3.130 / 3.400 / 3.613, 0.483
+     - 0.298
+     - +0.036
+   * - ``full``
+     - 3.130 / 3.400 / 3.613, 0.483
+     - 0.298
+     - +0.036
+
+The three trees are the same: the tree builder's buffers and their places do not depend on the rule, and the placement estimates do not see it. A rule can only change the routed wires, and R17's skew at sign-off (0.627 ns at slow) is already 0.483 ns on the estimates before any routing. A rule on the trunks cannot by itself bring the skew to the plan's 0.3 ns.
+
+Gated and ungated branches
+--------------------------
+On R17's tree database, with the committed SDC (5% late derate) and the placement estimates, each core register's clock arrival at slow was binned by whether a clock gate (``sg13g2_slgcp_1``) stands on its clock path:
+
+.. list-table::
+   :header-rows: 1
+
+   * - arrival (ns)
+     - 3.2
+     - 3.3
+     - 3.4
+     - 3.5
+     - 3.6
+     - 3.7
+   * - registers behind no gate
+     - 0
+     - 1
+     - 8
+     - 3,866
+     - 1,916
+     - 548
+   * - registers behind a gate
+     - 23
+     - 210
+     - 247
+     - 438
+     - 433
+     - 152
+
+The 6,339 registers behind no gate lie within about 0.3 ns of each other, most of them within 0.2 ns. Most of the early registers of the block stand behind clock gates: 480 of the 1,503 gated registers arrive 0.1 to 0.3 ns before the bulk. The next change to try is therefore on the gated branches: balancing each gate's branch to the ungated insertion of its region (the gated buffer per register group named in the closure plan), rather than a wire rule.
