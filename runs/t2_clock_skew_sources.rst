@@ -58,4 +58,4 @@ On R17's tree database, with the committed SDC (5% late derate) and the placemen
      - 433
      - 152
 
-Each bin holds the arrivals from its figure to 0.1 ns above it. 6,330 of the 6,339 registers behind no gate arrive between 3.5 and 3.8 ns. Of the 489 registers that arrive before 3.5 ns, 480 stand behind a clock gate, a third of the 1,503 gated registers. The next change to try is therefore on the gated branches: balancing each gate's branch to the ungated insertion of its region (the gated buffer per register group named in the closure plan), rather than a wire rule.
+Each bin holds the arrivals from its figure to 0.1 ns above it. 6,330 of the 6,339 registers behind no gate arrive between 3.5 and 3.8 ns. Of the 489 registers that arrive before 3.5 ns, 480 stand behind a clock gate, a third of the 1,503 gated registers. The next change to try is therefore on the gated branches: balancing each gate's branch to the ungated insertion of its region (one buffered clock gate per register group), rather than a wire rule.
