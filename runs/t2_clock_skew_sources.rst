@@ -59,3 +59,28 @@ On R17's tree database, with the committed SDC (5% late derate) and the placemen
      - 152
 
 Each bin holds the arrivals from its figure to 0.1 ns above it. 6,330 of the 6,339 registers behind no gate arrive between 3.5 and 3.8 ns. Of the 489 registers that arrive before 3.5 ns, 480 stand behind a clock gate, a third of the 1,503 gated registers. The next change to try is therefore on the gated branches: balancing each gate's branch to the ungated insertion of its region (one buffered clock gate per register group), rather than a wire rule.
+
+Delay stages on the gated branches
+----------------------------------
+A scratch copy of ``flow/cts.tcl`` then brought each core clock gate's registers to the mean insertion of the ungated core registers (3.591 ns on the tree stage's estimates, with the SDC's derate), by sg13g2_buf_8 stages on the gate's output net, after the regions' insertion was matched. It was run on R17's placed base database at 4 threads. The 31 gates took 71 stages in all, 4 to 7 each. On the same estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - core_clk at slow: min / mean / max, skew (ns)
+     - core_clk at fast: skew (ns)
+     - setup at slow after the tree stage (ns)
+     - hold buffers
+   * - R17
+     - 3.130 / 3.400 / 3.613, 0.483
+     - 0.298
+     - +0.036
+     - 464
+   * - gated branches delayed
+     - 3.203 / 3.421 / 3.859, 0.656
+     - 0.420
+     - -0.074
+     - 401
+
+The skew grew. A gate's registers spread widely below it, so matching a gate's mean pushes its latest registers past the ungated ones, and the earliest registers rose by only 0.07 ns. The spread lies inside each gated branch, below a single sg13g2_slgcp_1, as run T1 found. Delay stages above a gate do not remove it. The gated subtree itself has to change: each gate placed at its registers, a strong buffer after it, or one gate per register group. None of these was tried, and this change was not adopted.

@@ -57,7 +57,7 @@ Open:
 - The final revision's global-route repair is not repeatable: from the same inputs R16a and R17 ended at -0.121 ns and R16b at -0.087 ns (the base repeated exactly). Not investigated.
 - Global-route setup is 0.45 to 0.52 ns more optimistic than the routed layout at maximum RC, against about 0.2 ns; the ECO stage closes the difference.
 - The tile former's slots still straddle the channel-3 mouth. Holding them whole, with the scheduler and inverse engine in the spine, cost 32% more placed wire and 9,737 overflows (run R15), and was dropped.
-- Core clock insertion and skew miss the plan: sign-off reads a mean latency of 3.55 ns (base) and 3.34 ns (final revision) against 2.3 ns, and skew 0.627 and 0.548 ns against 0.3 ns (R17b). Port buffers and the spine's root at the centre of its registers were adopted from run T1. A non-default rule on the tree (study T2) leaves the tree stage unchanged, where the skew is already 0.483 ns on the estimates; there most early registers stand behind clock gates, so the next step is to balance the gated branches (one buffered clock gate per register group), which was not tried.
+- Core clock insertion and skew miss the plan: sign-off reads a mean latency of 3.55 ns (base) and 3.34 ns (final revision) against 2.3 ns, and skew 0.627 and 0.548 ns against 0.3 ns (R17b). Port buffers and the spine's root at the centre of its registers were adopted from run T1. A non-default rule on the tree (study T2) leaves the tree stage unchanged, where the skew is already 0.483 ns on the estimates; there most early registers stand behind clock gates. Delay stages above each gate made the skew worse (0.656 ns), because the spread lies inside each gated branch. The gated subtrees themselves (one buffered clock gate per register group) were not tried.
 - The control clock is matched before global route at both corners (late arrivals for slow, early ones for fast); in run R17 the base came out +0.894 / +0.218 ns late before the match (6 of 26 stages taken out) and the final revision +0.417 / +0.099 ns (3 of 20).
 - `TRANSFORM_WIDTH` is 14, the width nearest the cell estimate, and at that width the error is 0.72 input steps rms against the planned quarter step. A width of 16 gives 0.18 steps rms for about 4,000 more cells.
 - Every width exceeds the cell estimate, so the outline is larger than the plan's 2140 x 1427 um, and the spine of the final revision holds 71.9% in the final layout against the plan's 60%; its channel 3 holds 89.6%.
