@@ -153,6 +153,28 @@ proc late_arrival {pin} {
 }
 
 
+# tree buffers astray
+# The builder can place a buffer outside the region that holds its driver and all its loads. The cut at
+# the channel mouths below then put two crossing buffers on that branch: a leaf of the final revision's
+# spine arrived 0.26 ns after the median at slow, the latest of all (study T5). Such a buffer moves to
+# the centre of its loads before the cut.
+set regions [channel_regions]
+set astray 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set output [[$inst findITerm X] getNet]
+  if {$input eq "NULL" || $output eq "NULL" || [set driver [$input getFirstOutput]] eq "NULL"} continue
+  set home [pin_channel $driver $regions]
+  set loads [lmap iterm [$output getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+  if {[llength $loads] == 0 || [pin_channel [$inst findITerm X] $regions] eq $home} continue
+  if {[lsort -unique [lmap iterm $loads {pin_channel $iterm $regions}]] ne [list $home]} continue
+  lassign [pins_centre $loads] x y
+  $inst setLocation $x $y
+  incr astray
+}
+puts "$astray tree buffers moved into the region of their driver and loads"
+
 # clock nets between channels
 # should the tree still join two channels, the branch is cut at the channel mouth like a signal net
 detailed_placement
@@ -201,7 +223,9 @@ foreach net [clock_network_nets {buf|dlygate}] {
 }
 # Each SRAM takes the nearest tap that gives it the lead, and every 1 ns of lead beyond that counts as
 # 400 um of clock wire. A buffer at the tap drives the long wire to the SRAM, so that the load does not
-# delay the registers below the tap.
+# delay the registers below the tap. The wire is cut into segments of at most $sram_feed_segment, each
+# driven by a repeater on the line from the tap to the pin: unrepeated feeds of 1.2 to 1.3 mm along
+# channels 1 and 2 reached 0.65 ns of slew at A_CLK at the slow corner, over the pin's 0.595 ns (run R20).
 set regions [channel_regions]
 set feeds 0
 foreach iterm $sram_clock_pins {
@@ -225,17 +249,30 @@ foreach iterm $sram_clock_pins {
     utl::error FLW 40 "no clock tap ahead of [$inst getName]"
   }
   set driver_box [[$best getFirstOutput] getBBox]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] sram_clock_buffer_$feeds]
-  $buffer setLocation [$driver_box xMin] [$driver_box yMin]
-  $buffer setPlacementStatus PLACED
-  set feed [odb::dbNet_create $block sram_clock_$feeds]
-  $feed setSigType CLOCK
-  [$buffer findITerm A] connect $best
-  [$buffer findITerm X] connect $feed
+  set x0 [$driver_box xMin]
+  set y0 [$driver_box yMin]
+  set distance [expr {(abs($x0 - [$pin_box xCenter]) + abs($y0 - [$pin_box yCenter])) / double($dbu)}]
+  set segments [expr {max(1, int(ceil($distance / $sram_feed_segment)))}]
+  set input $best
+  # the buffer at the tap, then a repeater at each further segment's start, on the line to the pin
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    set suffix [expr {$segment == 0 ? $feeds : "${feeds}_$segment"}]
+    set cell [expr {$segment == 0 ? $sram_clock_buffer : $sram_feed_repeater}]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $cell] sram_clock_buffer_$suffix]
+    set x [expr {round($x0 + ([$pin_box xCenter] - $x0) * $segment / double($segments))}]
+    set y [expr {round($y0 + ([$pin_box yCenter] - $y0) * $segment / double($segments))}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set feed [odb::dbNet_create $block sram_clock_$suffix]
+    $feed setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm X] connect $feed
+    set input $feed
+  }
   $iterm connect $feed
   dict incr tap_loads [$best getName]
   incr feeds
-  puts "[$inst getName] A_CLK from [$best getName]"
+  puts "[$inst getName] A_CLK from [$best getName], [format %.0f $distance] um in $segments segments"
 }
 estimate_parasitics -placement
 repair_clock_nets
@@ -280,6 +317,127 @@ foreach root $region_roots {
   puts "region $region: [llength $pins] registers, $stage delay stages, centre [format %.3f $centre]"
 }
 
+
+# branch balance
+# The builder balances gated branches against free ones coarsely. On release 1.1's gated RTL the tree
+# stage's estimates gave a skew of 0.504 ns (base) and 0.561 ns (final revision): channel 3's whole
+# tile-former gates arrived up to 0.36 ns after the median behind chains of the builder's balancing
+# delays (buf_16), while single registers hung on upper tree levels, and some gated groups, arrived up to
+# 0.25 ns before it (study T5). Each round takes the core registers' arrivals at slow and their median.
+# A balancing delay is bypassed when a register below it arrives more than $clock_balance_tolerance
+# after the median, none would arrive more than that before it without the delay, and its loads fit
+# on its input net within the fanout limit. A group whose registers all arrive more than
+# $clock_balance_tolerance before the median gets a delay buffer at its entry: a clock gate's clock pin,
+# else the registers' own pins on their net.
+proc clock_sink_rows {} {
+  global macro_master
+  set rows {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro_master} continue
+    set iterm [sta::sta_to_db_pin $pin]
+    set chain {}
+    set net [$iterm getNet]
+    while {$net ne "NULL" && [set driver [$net getFirstOutput]] ne "NULL"} {
+      set inst [$driver getInst]
+      lappend chain $inst
+      set input [$inst findITerm A]
+      if {$input eq "NULL"} { set input [$inst findITerm CLK] }
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+    lappend rows [list [get_property $pin arrival_max_rise] $iterm $chain $pin]
+  }
+  return $rows
+}
+
+proc pin_arrival {inst term} {
+  return [get_property [get_pins "[$inst getName]/$term"] arrival_max_rise]
+}
+
+set balance_buffers 0
+set balance_bypassed 0
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+  estimate_parasitics -placement
+  set rows [clock_sink_rows]
+  set arrivals [lsort -real [lmap row $rows {lindex $row 0}]]
+  set median [lindex $arrivals [expr {[llength $arrivals] / 2}]]
+  set low [expr {$median - $clock_balance_tolerance}]
+  set high [expr {$median + $clock_balance_tolerance}]
+  puts [format "balance round %d: %d registers, min %.3f median %.3f max %.3f" $round [llength $rows] \
+    [lindex $arrivals 0] $median [lindex $arrivals end]]
+  # the rows below each balancing delay, and each row's group
+  set below {}
+  set groups {}
+  set index 0
+  foreach row $rows {
+    lassign $row arrival iterm chain pin
+    set gate ""
+    foreach inst $chain {
+      set name [$inst getName]
+      if {[string match delaybuf_* $name]} { dict lappend below $name $index }
+      if {$gate eq "" && [string match sg13g2_*lgcp* [[$inst getMaster] getName]]} { set gate $inst }
+    }
+    if {$gate ne ""} {
+      dict lappend groups [list gate [$gate getName]] $index
+    } else {
+      dict lappend groups [list net [[$iterm getNet] getName]] $index
+    }
+    incr index
+  }
+  set moved {}
+  set changes 0
+  # late branches, latest first
+  set candidates {}
+  dict for {name indices} $below {
+    set times [lmap i $indices {lindex $rows $i 0}]
+    set last [tcl::mathfunc::max {*}$times]
+    if {$last > $high} { lappend candidates [list $last [tcl::mathfunc::min {*}$times] $name $indices] }
+  }
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate last first name indices
+    if {[llength [lmap i $indices {if {[dict exists $moved $i]} {set i} else continue}]] > 0} continue
+    set inst [$block findInst $name]
+    set delay [expr {[pin_arrival $inst X] - [pin_arrival $inst A]}]
+    if {$first - $delay < $low} continue
+    set input [[$inst findITerm A] getNet]
+    set output [[$inst findITerm X] getNet]
+    # the loads join the delay's input net, which stays within the fanout limit
+    if {[llength [$input getITerms]] - 2 + [llength [$output getITerms]] - 1 > $cts_cluster_size} continue
+    foreach load [$output getITerms] {
+      if {[$load isOutputSignal]} continue
+      $load disconnect
+      $load connect $input
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    foreach i $indices { dict set moved $i 1 }
+    incr balance_bypassed
+    incr changes
+  }
+  if {$changes > 0} { estimate_parasitics -placement }
+  # early groups
+  dict for {key indices} $groups {
+    if {[llength [lmap i $indices {if {[dict exists $moved $i]} {set i} else continue}]] > 0} continue
+    set last [tcl::mathfunc::max {*}[lmap i $indices {lindex $rows $i 0}]]
+    if {$last >= $low} continue
+    lassign $key kind name
+    if {$kind eq "gate"} {
+      set entry [list [get_pins "$name/CLK"]]
+      set net [get_nets -of_objects [lindex $entry 0]]
+    } else {
+      set entry [lmap i $indices {lindex $rows $i 3}]
+      set net [get_nets $name]
+    }
+    insert_buffer -net $net -load_pins $entry -buffer_cell $clock_balance_cell \
+      -buffer_name clock_balance_$balance_buffers -net_name clock_balance_net_$balance_buffers
+    foreach i $indices { dict set moved $i 1 }
+    incr balance_buffers
+    incr changes
+  }
+  if {$changes == 0} break
+}
+estimate_parasitics -placement
+puts "branch balance: $balance_bypassed balancing delays bypassed, $balance_buffers delay buffers added"
 
 # control tree insertion
 # The control tree is delayed at its root to the core tree's mean insertion at the registers that

@@ -82,7 +82,14 @@ set cts_buffer_distance 200
 set cts_leaf_buffer sg13g2_buf_4
 set sram_clock_lead 1.1
 set sram_clock_buffer sg13g2_buf_16
+# A feed of 450 to 520 um from a buf_16 gave 0.10 to 0.14 ns of slew at A_CLK at slow (run R20)
+set sram_feed_segment 400
+set sram_feed_repeater sg13g2_buf_8
 set ctrl_delay_cell sg13g2_buf_2
+# branch balance after the tree (flow/cts.tcl)
+set clock_balance_tolerance 0.10
+set clock_balance_rounds 6
+set clock_balance_cell sg13g2_buf_4
 set hold_margin 0.05
 
 # global routing and antennas
