@@ -179,6 +179,43 @@ puts "$astray tree buffers moved into the region of their driver and loads"
 # should the tree still join two channels, the branch is cut at the channel mouth like a signal net
 detailed_placement
 split_crossing_nets [clock_network_nets] [lindex $cts_buffers end] clock_crossing clock
+# A tree buffer that the legaliser pushed across a channel mouth, away from its driver and its loads,
+# now stands between two crossing buffers: in the final revision a leaf of 8 spine registers stood in
+# channel 2 and they arrived 0.26 ns after the median (study T5). The buffer takes the place of the
+# crossing buffer after it, and both crossing buffers go.
+set pairs 0
+set crossing_names [lmap inst [$block getInsts] {
+  if {![string match clock_crossing_* [$inst getName]]} continue
+  $inst getName
+}]
+foreach name $crossing_names {
+  set first [$block findInst $name]
+  if {$first eq "NULL"} continue
+  set middle_net [[$first findITerm X] getNet]
+  set loads [lmap iterm [$middle_net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+  if {[llength $loads] != 1} continue
+  set middle [[lindex $loads 0] getInst]
+  if {![string match clkbuf_* [$middle getName]]} continue
+  set after_net [[$middle findITerm X] getNet]
+  set loads [lmap iterm [$after_net getITerms] {if {[$iterm isOutputSignal]} continue; set iterm}]
+  if {[llength $loads] != 1} continue
+  set second [[lindex $loads 0] getInst]
+  if {![string match clock_crossing_* [$second getName]]} continue
+  set input [[$first findITerm A] getNet]
+  set output [[$second findITerm X] getNet]
+  set location [list [[$second getBBox] xMin] [[$second getBBox] yMin]]
+  [$middle findITerm A] disconnect
+  [$middle findITerm X] disconnect
+  odb::dbInst_destroy $first
+  odb::dbInst_destroy $second
+  odb::dbNet_destroy $middle_net
+  odb::dbNet_destroy $after_net
+  [$middle findITerm A] connect $input
+  [$middle findITerm X] connect $output
+  $middle setLocation {*}$location
+  incr pairs
+}
+puts "$pairs tree buffers taken back across a channel mouth"
 estimate_parasitics -placement
 
 # registers below a clock net, through buffers and clock gates
@@ -326,7 +363,10 @@ foreach root $region_roots {
 # 0.25 ns before it (study T5). Each round takes the core registers' arrivals at slow and their median.
 # A balancing delay is bypassed when a register below it arrives more than $clock_balance_tolerance
 # after the median, none would arrive more than that before it without the delay, and its loads fit
-# on its input net within the fanout limit. A group whose registers all arrive more than
+# on its input net within the fanout limit. A clock gate whose registers still arrive late, behind a
+# leaf it shares with earlier gates, takes its clock from the net higher up its own path, in its own
+# region and within the fanout limit, that brings its registers' mean nearest the median without any
+# falling more than $clock_balance_tolerance before it. A group whose registers all arrive more than
 # $clock_balance_tolerance before the median gets a delay buffer at its entry: a clock gate's clock pin,
 # else the registers' own pins on their net.
 proc clock_sink_rows {} {
@@ -356,6 +396,7 @@ proc pin_arrival {inst term} {
 
 set balance_buffers 0
 set balance_bypassed 0
+set balance_rehung 0
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   estimate_parasitics -placement
   set rows [clock_sink_rows]
@@ -414,6 +455,47 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     incr balance_bypassed
     incr changes
   }
+  # late gates: a gate whose registers arrive late takes its clock from a net higher up its own path,
+  # the one that brings its registers' mean nearest the median without any falling below the window
+  dict for {key indices} $groups {
+    lassign $key kind name
+    if {$kind ne "gate"} continue
+    if {[llength [lmap i $indices {if {[dict exists $moved $i]} {set i} else continue}]] > 0} continue
+    set times [lmap i $indices {lindex $rows $i 0}]
+    set last [tcl::mathfunc::max {*}$times]
+    if {$last <= $high} continue
+    set first [tcl::mathfunc::min {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set chain [lindex $rows [lindex $indices 0] 2]
+    set gate [$block findInst $name]
+    set position [lsearch -exact [lmap inst $chain {$inst getName}] $name]
+    set clock_arrival [pin_arrival $gate CLK]
+    set gate_region [pin_channel [$gate findITerm CLK] $regions]
+    set best ""
+    set best_error [expr {abs($mean - $median)}]
+    foreach inst [lrange $chain [expr {$position + 2}] end] {
+      set output [$inst findITerm X]
+      if {$output eq "NULL"} break
+      set net [$output getNet]
+      if {[llength [$net getITerms]] - 1 >= $cts_cluster_size} continue
+      # the gate stays on a net of its own region
+      if {[pin_channel $output $regions] ne $gate_region} continue
+      set saved [expr {$clock_arrival - [pin_arrival $inst X]}]
+      if {$first - $saved < $low} break
+      set error [expr {abs($mean - $saved - $median)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    if {$best eq ""} continue
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $best
+    foreach i $indices { dict set moved $i 1 }
+    incr balance_rehung
+    incr changes
+  }
   if {$changes > 0} { estimate_parasitics -placement }
   # early groups
   dict for {key indices} $groups {
@@ -437,7 +519,7 @@ for {set round 0} {$round < $clock_balance_rounds} {incr round} {
   if {$changes == 0} break
 }
 estimate_parasitics -placement
-puts "branch balance: $balance_bypassed balancing delays bypassed, $balance_buffers delay buffers added"
+puts "branch balance: $balance_bypassed balancing delays bypassed, $balance_rehung gates moved up their path, $balance_buffers delay buffers added"
 
 # control tree insertion
 # The control tree is delayed at its root to the core tree's mean insertion at the registers that

@@ -86,8 +86,8 @@ set sram_clock_buffer sg13g2_buf_16
 set sram_feed_segment 400
 set sram_feed_repeater sg13g2_buf_8
 set ctrl_delay_cell sg13g2_buf_2
-# branch balance after the tree (flow/cts.tcl)
-set clock_balance_tolerance 0.10
+# branch balance after the tree (flow/cts.tcl); study T5 compares tolerances of 0.10 and 0.08 ns
+set clock_balance_tolerance 0.08
 set clock_balance_rounds 6
 set clock_balance_cell sg13g2_buf_4
 set hold_margin 0.05

@@ -14,7 +14,7 @@ CLASSES = [
     ("clock gates", "master", r"sg13g2_s?lgcp"),
     ("region delay stages", "name", r"clock_region_net_\d+_delay_"),
     ("control clock delay stages", "name", r"ctrl_clk_delay_"),
-    ("clock balance delays", "name", r"delaybuf_"),
+    ("clock balance delays", "name", r"(delaybuf_|clock_balance_)"),
     ("clock dummy loads", "name", r"clkload"),
     ("clock tree buffers", "name", r"(clkbuf_|clock_region_|clock_gated_|clock_crossing_|sram_clock_buffer_|clk_port_buffer|ctrl_clk_port_buffer)"),
     ("hold buffers", "name", r"hold\d"),
