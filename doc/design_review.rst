@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the specification before design work, and again when the second set of cases below came in. The changed floorplan, with regions by data flow and the placement blockage in the corridor, was reviewed once more (DR19 to DR24), and the change that keeps every shape inside the die, holds the SRAM registers at their pins and, in a first version, the tile former's slots whole, buffers the clock ports, and repairs on estimates fitted to the extraction, once again (DR25 to DR27). Release 1.1's clock-power recovery added three findings from a rebuild of release 1.0 (DR28 to DR30) and the five findings of the design review's section "Release 1.1 plan" (DR31 to DR35, numbered there DR25 to DR29). Every finding was worked through a concrete case. The table keeps the failing case, its severity, the fix now in the design, and the test or run that covers it. The status of each run is kept in the README.
+The plan was reviewed against the specification before design work, and again when the second set of cases below came in. The changed floorplan, with regions by data flow and the placement blockage in the corridor, was reviewed once more (DR19 to DR24), and the change that keeps every shape inside the die, holds the SRAM registers at their pins and, in a first version, the tile former's slots whole, buffers the clock ports, and repairs on estimates fitted to the extraction, once again (DR25 to DR27). Release 1.1's clock-power recovery added three findings from a rebuild of release 1.0 (DR28 to DR30) and the five findings of the design review's section "Release 1.1 plan" (DR31 to DR35, numbered there DR25 to DR29); the layout work of release 1.1 found two more (DR36 and DR37). Every finding was worked through a concrete case. The table keeps the failing case, its severity, the fix now in the design, and the test or run that covers it. The status of each run is kept in the README.
 
 .. list-table::
    :header-rows: 1
@@ -187,3 +187,13 @@ The plan was reviewed against the specification before design work, and again wh
      - check cannot fail
      - The figures of a full 1.1 run are committed first, then a clean rebuild runs without ``--record``, then ``--release``.
      - release 1.1's release run (not yet run)
+   * - DR36
+     - The tree stage fed each SRAM's clock over up to 1.3 mm from one ``sg13g2_buf_16`` at a tap by a channel mouth; in run R20 one output-band SRAM's A_CLK reached 0.639 ns of slew at slow against its 0.595 ns limit, and the ECO stage does not repair clock nets.
+     - fails sign-off
+     - Each feed is cut into segments of at most 400 um, each driven by an ``sg13g2_buf_8``.
+     - study T5; run R21's base: sign-off's electrical check passed, A_CLK slew 0.04 to 0.12 ns at slow. Open: the repeaters cut the output band's lead to 0.31 ns, and the final revision has not reached sign-off with them.
+   * - DR37
+     - On the gated RTL the final revision's global route left 44 overflows and -1.70 ns before repair (run R21), where release 1.0's RTL routed with none: more nets between channels 2 and 3 pass the corridor, which is full where it meets channel 2, and nets between channels 1 and 2 detour by the spine.
+     - blocks the final revision
+     - Open. Tried without success: region adjustments at the channel mouths, lower Metal2 and Metal3 adjustments (16 overflows), and gated clock pins hung on the free clock during global placement (93 overflows).
+     - study T5; the next full run of the final revision

@@ -79,7 +79,11 @@ Done so far:
 
 Run R20 (`runs/r20_new_tree.rst`, commit 17eabea) built release 1.0's RTL with the new tree through `make signoff`. Against release 1.0's sign-off it reads, base / final revision: clock group 19.39 / 20.23 mW (from 26.72 / 27.17), power 89.47 / 91.93 mW (from 97.02 / 99.14), sequential 40.59 / 41.30 mW and combinational 14.06 / 14.97 mW (both a little lower), skew at slow 0.401 / 0.438 ns (from 0.627 / 0.606), mean arrival 2.90 / 2.84 ns, setup +0.151 / +0.132 ns, hold +0.068 / +0.053 ns, hold-buffer area 5,470 / 13,701 um2 (from 8,753 / 17,309). Both verdicts are SIGNOFF FAIL: the record check, as expected with the power 8% lower, and on the final revision one SRAM clock pin 0.044 ns over its slew limit at slow, whose feed the tree stage took from a cut net at the mouth of channel 2. Every other check passed.
 
-Open for release 1.1: the SRAM clock feed's slew; the skew, a picosecond (base) and 0.04 ns (final revision) over 0.40 ns at sign-off; a full run of the gated RTL with the new tree, then the release runs; the spread of each region's own registers (0.31 ns in the base's channel 3, 0.32 ns in the final revision's spine, on the estimates); the region delay stages, which still pad the other regions to the latest.
+Since then (study T5, `runs/t5_branch_balance.rst`, commits 1b5a464 and a571fac): each SRAM clock feed is cut into segments of at most 400 um with an `sg13g2_buf_8` at each; and a branch-balance step after the region insertion bypasses the tree builder's balancing delays above late branches, moves late clock gates up their own clock path, undoes a tree buffer that the legaliser pushed across a channel mouth, and delays early groups at their entry, all within 0.08 ns of the median and the fanout limit of 8. On the gated RTL the tree stage's skew estimate fell from 0.504 to 0.254 ns (base) and from 0.561 to 0.337 ns (final revision).
+
+Run R21 (commit 1b5a464, `make signoff SIGNOFF_ARGS=--record` in a fresh clone) built the gated RTL with the tree before a571fac. The base passed sign-off (SIGNOFF PASS, 29 checks; the record check not applicable with `--record`) and met every figure target of release 1.1 (the release run itself is still to come): clock group 20.04 mW, power 89.14 mW, sequential 39.66 mW, combinational 14.02 mW, skew at slow 0.323 ns, setup +0.171 ns, hold +0.058 ns, hold-buffer area 4,409 um2, and every project check of `make signoff` passed. The SRAM clock pins' slew at slow is 0.04 to 0.12 ns, but the repeaters took the lead of the output band's first two SRAMs down to 0.31 ns. The final revision stopped in global route: 44 overflows and -1.70 ns before repair, where R20 routed globally with no overflow. `runs/signoff.csv` is therefore not renewed.
+
+Open for release 1.1: the final revision's global route on the gated RTL (the corridor where it meets channel 2 is full, and nets between channels 1 and 2 detour by the spine; two global-route adjustments and one placement variant were tried, see T5); the SRAM clock lead with the repeaters counted; a full record run of both revisions with a571fac or later, then the release runs.
 
 ## Using the repository
 
