@@ -90,6 +90,7 @@ The final revision's global route fails on the gated RTL with either tree, so th
 Tried on A's tree database, global route only:
 
 - Metal3 and Metal5 adjustment 0 over the last 60 um of each channel (``set_global_routing_region_adjustment``): the layers' resources rose from 1,699,395 to 2,746,169 in all, so the region adjustment replaced the layers' own adjustment everywhere; 1,701 overflows, -7.73 ns. Not adopted.
+- Metal2 adjustment 0.2 over the corridor (``set_global_routing_region_adjustment`` after the layers' adjustments): Metal2's resources fell from 226,297 to 223,444, so a region adjustment only takes capacity away and cannot open the corridor. Stopped after the resource report.
 - Metal2 adjustment 0.35 and Metal3 0.20 in place of 0.45 and 0.25: resources 1,756,295, 16 overflows (Metal4 14, Metal2 1, Metal5 1), -1.152 ns before repair. The 15 vertical overflows left lie in gcells that straddle channel 2's north and south edges. Repair was stopped unread. Not adopted yet.
 
 The router's guides (``write_guides``) of R20's and R21's final revision were then counted gcell by gcell. The corridor between channels 1 and 2 is not the limit: it carries 84 vertical nets per row in R21 against 110 in R20, and its entry into channel 2 (y 691 to 706 um) about 130 in both, which is its capacity. The corridor between channels 2 and 3 carries 61 nets per row against 42, and 108 to 115 against 60 to 74 where it meets channel 2. The nets that pass there only in R21 include the tile scheduler's ``tile_last_line``, ``tile_column`` and ``tile_band`` and the input band's record signals: between the two placements the input band's record bases (28 registers) moved from channel 2 to channel 3 and 85 tile-former slot registers from channel 3 to the spine. Channel 2's mouth carries 2,189 horizontal net-gcells on Metal3 and Metal5 against 2,046. Nets between channels 1 and 2 that no longer find room where the corridor meets channel 2 detour by the spine, which gives the 0.62 and 0.65 pF nets of the worst paths.
