@@ -195,5 +195,5 @@ The plan was reviewed against the specification before design work, and again wh
    * - DR37
      - On the gated RTL the final revision's global route left 44 overflows and -1.70 ns before repair (run R21), where release 1.0's RTL routed with none: more nets between channels 2 and 3 pass the corridor, which is full where it meets channel 2, and nets between channels 1 and 2 detour by the spine.
      - blocks the final revision
-     - Open. Tried without success: region adjustments at the channel mouths and over the corridor (the router's region adjustment only takes capacity away), lower Metal2 and Metal3 adjustments (16 overflows), and gated clock pins hung on the free clock during global placement (93 overflows).
-     - study T5; the next full run of the final revision
+     - The corridor is 60 um wide instead of 40 um. Tried before without success: region adjustments at the channel mouths and over the corridor (the router's region adjustment only takes capacity away), lower Metal2 and Metal3 adjustments (10 to 16 overflows), and gated clock pins hung on the free clock during global placement (93 overflows).
+     - study T5: global route of both revisions with no overflow; routing and sign-off in the next full run

@@ -295,7 +295,7 @@ The twelve macros stand in six rows of two, unrotated, on the west of the core. 
      - input band 3
      - 3
 
-The west slot starts at the west edge and the east slot at x = 824.64 um, so the two slots of a row stand 40 um apart (40.16 um on the site grid). The array is therefore 1,609.12 um wide, and the logic region east of it, the spine, is 696.32 um wide. The corridor between the slots carries the vertical routes between neighbouring channels on Metal2 and Metal4, which no macro row lets through. Beside the macro rows it has no rows of cells, because the grid could not feed their rails there, and a placement blockage keeps global placement out of it as well. Run R6 widened the corridor to 80 um. The width alone did not lower the global-route overflow (502 against 484 at the same router settings), while lower layer adjustments in the global router removed it, so the corridor went back to 40 um from run R7 on and left the spine and the channels their room. The spine also joins the channels. Metal5 over a macro is of no use to a net that starts and ends in the channels, because no vertical layer reaches it there, so every channel carries its own horizontal traffic.
+The west slot starts at the west edge and the east slot at x = 844.80 um, so the two slots of a row stand 60 um apart (60.32 um on the site grid). The array is therefore 1,629.28 um wide, and the logic region east of it, the spine, is 676.16 um wide. The corridor between the slots carries the vertical routes between neighbouring channels on Metal2 and Metal4, which no macro row lets through. Beside the macro rows it has no rows of cells, because the grid could not feed their rails there, and a placement blockage keeps global placement out of it as well. Run R6 widened the corridor to 80 um. The width alone did not lower the global-route overflow (502 against 484 at the same router settings), while lower layer adjustments in the global router removed it, so the corridor went back to 40 um from run R7 on and left the spine and the channels their room. Release 1.1's gated RTL filled it where it meets channel 2 (about 130 vertical nets a row, its capacity), and the final revision's nets between channels 1 and 2 then detoured by the spine (run R21: 44 overflows); since study T5 the corridor is 60 um wide, and both revisions route globally without overflow. The spine also joins the channels. Metal5 over a macro is of no use to a net that starts and ends in the channels, because no vertical layer reaches it there, so every channel carries its own horizontal traffic.
 
 Placement follows the data flow. After a first global placement, every flop that serves one region is given that region. A flop that lies outside its region is moved to the nearest point inside it, and every pin or capture register of an SRAM wrapper is moved to the point of its channel nearest to the macro pins that it drives or reads. The flops are then legalized and held, and a second global placement places the rest of the netlist around them. The held flops are released again before legalization and timing repair. All other flops and all logic are free.
 

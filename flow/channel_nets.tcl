@@ -120,7 +120,7 @@ proc crossing_nets {nets {spine_counts 0} {corridor_counts 0}} {
     }
     set west [tcl::mathfunc::min {*}$xs]
     set east [tcl::mathfunc::max {*}$xs]
-    # Legalizing can push a cut's buffer out of the corridor, which is 40 um wide, so pins within half
+    # Legalizing can push a cut's buffer out of the corridor, so pins within half
     # that width of it still count as reaching it (run R15).
     set reach [expr {([lindex $::channel_corridors 0 1] - [lindex $::channel_corridors 0 0]) / 2}]
     set spanned 0

@@ -8,7 +8,11 @@ set macro_master RM_IHPSG13_1P_512x64_c2_bm_bist
 set keepout_width_fraction 0.2
 set keepout_height_fraction 0.25
 set back_to_back_gap 5.22
-set macro_corridor_width 40.0
+# The corridor carries every vertical route between channels. At 40 um, where it meets channel 2 it was
+# full (about 130 nets a row), and on release 1.1's gated RTL the final revision's nets between channels
+# 1 and 2 detoured by the spine: 44 overflows and -1.70 ns at global route (run R21). At 60 um both
+# revisions routed globally with no overflow (study T5).
+set macro_corridor_width 60.0
 set macro_halo_x 4.8
 set macro_halo_y 3.78
 set row_min_width 14.0

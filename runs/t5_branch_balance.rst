@@ -91,11 +91,36 @@ Tried on A's tree database, global route only:
 
 - Metal3 and Metal5 adjustment 0 over the last 60 um of each channel (``set_global_routing_region_adjustment``): the layers' resources rose from 1,699,395 to 2,746,169 in all, so the region adjustment replaced the layers' own adjustment everywhere; 1,701 overflows, -7.73 ns. Not adopted.
 - Metal2 adjustment 0.2 over the corridor (``set_global_routing_region_adjustment`` after the layers' adjustments): Metal2's resources fell from 226,297 to 223,444, so a region adjustment only takes capacity away and cannot open the corridor. Stopped after the resource report.
-- Metal2 adjustment 0.35 and Metal3 0.20 in place of 0.45 and 0.25: resources 1,756,295, 16 overflows (Metal4 14, Metal2 1, Metal5 1), -1.152 ns before repair. The 15 vertical overflows left lie in gcells that straddle channel 2's north and south edges. Repair was stopped unread. Not adopted yet.
+- Metal2 adjustment 0.35 and Metal3 0.20 in place of 0.45 and 0.25: resources 1,756,295, 16 overflows (Metal4 14, Metal2 1, Metal5 1), -1.152 ns before repair. The 15 vertical overflows left lie in gcells that straddle channel 2's north and south edges. Repair was stopped unread. With tree C's database: 10 overflows, -1.954 ns before repair. Not adopted.
 
 The router's guides (``write_guides``) of R20's and R21's final revision were then counted gcell by gcell. The corridor between channels 1 and 2 is not the limit: it carries 84 vertical nets per row in R21 against 110 in R20, and its entry into channel 2 (y 691 to 706 um) about 130 in both, which is its capacity. The corridor between channels 2 and 3 carries 61 nets per row against 42, and 108 to 115 against 60 to 74 where it meets channel 2. The nets that pass there only in R21 include the tile scheduler's ``tile_last_line``, ``tile_column`` and ``tile_band`` and the input band's record signals: between the two placements the input band's record bases (28 registers) moved from channel 2 to channel 3 and 85 tile-former slot registers from channel 3 to the spine. Channel 2's mouth carries 2,189 horizontal net-gcells on Metal3 and Metal5 against 2,046. Nets between channels 1 and 2 that no longer find room where the corridor meets channel 2 detour by the spine, which gives the 0.62 and 0.65 pF nets of the worst paths.
 
 One placement variant was tried from R21's grid database (a scratch flow, placement, tree stage with C and global route). A clock gate's output net is small enough for the global placer to weigh, so the gated registers may have been drawn to their gates; during global placement the 1,749 (base) and 2,265 (final revision) gated clock pins were hung on their gate's input clock and put back afterwards. Base: 52 gate copies, skew 0.214 ns (mean 3.046 ns), global route -0.119 / +0.006 ns with no overflow. Final revision: 216 nets joining two channels after anchoring (R21: 186), skew 0.246 ns (mean 2.630 ns), but global route 93 overflows and -3.401 ns before repair. Not adopted: the final revision's route got worse.
+
+A wider corridor
+----------------
+The corridor's width went from 40 to 60 um (``macro_corridor_width``; the east slot now starts at 844.80 um, the array is 1,629.28 um wide and the spine 676.16 um), with tree C, from the synthesized netlists of R21 through a scratch copy of the flow (floorplan, grid, placement, tree stage, global route):
+
+.. list-table:: Corridor 60 um, tree C
+   :header-rows: 1
+
+   * - revision
+     - tree stage, slow: min / mean / max, skew (ns)
+     - skew at fast (ns)
+     - global route: overflow, setup at slow before / after repair (ns)
+     - utilization after the tree stage: spine / ch1 / ch2 / ch3
+   * - base
+     - 2.756 / 2.837 / 2.973, 0.217
+     - 0.231
+     - 0, -0.283 / -0.001 (TNS -0.001)
+     - 68.7 / 62.5 / 71.1 / 85.1%
+   * - final revision
+     - 2.742 / 2.850 / 3.038, 0.296
+     - 0.324
+     - 0, -0.485 / -0.161 (TNS -0.679)
+     - 72.0 / 77.3 / 81.4 / 87.8%
+
+Both revisions routed globally with no overflow. The committed grid feed points (``signoff/power_sources.toml``) still lie on the stripes of both grids, and the floorplan check passes on both tree databases. Adopted (the commit after cebf5f2). The final revision's setup after repair at global route, -0.161 ns, is below R20's +0.003 ns; R20's sign-off read 0.22 ns better than its flow's last estimate.
 
 Run R21
 -------
@@ -164,6 +189,6 @@ Every project check of ``make signoff`` on the base passed: floorplan, utilizati
 
 What is left
 ------------
-- The final revision's global route on the gated RTL. The corridor where it meets channel 2 is full in both R20 and R21; R21's placement sends more nets between channels 2 and 3 through the corridor, and nets between channels 1 and 2 then detour by the spine.
+- The 60 um corridor through routing and sign-off, in the next record run.
 - The SRAM clock lead: the tap's choice should count the repeaters' delay.
-- Skew: C's estimates point to about 0.31 ns (base) and 0.43 ns (final revision) at sign-off; channel 1's late leaves in the final revision have not been read yet.
+- Skew: with the 60 um corridor and tree C the tree stage reads 0.217 ns (base) and 0.296 ns (final revision); with R20's and R21's growth to sign-off (0.05 to 0.09 ns) both would stay under 0.40 ns, which only a full run can show.

@@ -83,7 +83,9 @@ Since then (study T5, `runs/t5_branch_balance.rst`, commits 1b5a464 and a571fac)
 
 Run R21 (commit 1b5a464, `make signoff SIGNOFF_ARGS=--record` in a fresh clone) built the gated RTL with the tree before a571fac. The base passed sign-off (SIGNOFF PASS, 29 checks; the record check not applicable with `--record`) and met every figure target of release 1.1 (the release run itself is still to come): clock group 20.04 mW, power 89.14 mW, sequential 39.66 mW, combinational 14.02 mW, skew at slow 0.323 ns, setup +0.171 ns, hold +0.058 ns, hold-buffer area 4,409 um2, and every project check of `make signoff` passed. The SRAM clock pins' slew at slow is 0.04 to 0.12 ns, but the repeaters took the lead of the output band's first two SRAMs down to 0.31 ns. The final revision stopped in global route: 44 overflows and -1.70 ns before repair, where R20 routed globally with no overflow. `runs/signoff.csv` is therefore not renewed.
 
-Open for release 1.1: the final revision's global route on the gated RTL (the corridor where it meets channel 2 is full, and nets between channels 1 and 2 detour by the spine; two global-route adjustments and one placement variant were tried, see T5); the SRAM clock lead with the repeaters counted; a full record run of both revisions with a571fac or later, then the release runs.
+The router's guides showed why: the corridor between the macro columns, the only vertical path across the macro rows besides the spine, was full where it meets channel 2 (about 130 nets a row in R20 and R21), and R21's placement sent more nets between channels 2 and 3 through it. Two global-route adjustments and one placement variant did not cure it; a corridor of 60 um instead of 40 um did: both revisions then routed globally with no overflow, at -0.001 ns (base) and -0.161 ns (final revision) after repair, with tree-stage skews of 0.217 and 0.296 ns (study T5).
+
+Open for release 1.1: the 60 um corridor through routing and sign-off; the SRAM clock lead with the repeaters counted; a full record run of both revisions, then the release runs.
 
 ## Using the repository
 
