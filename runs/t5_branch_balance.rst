@@ -122,6 +122,31 @@ The corridor's width went from 40 to 60 um (``macro_corridor_width``; the east s
 
 Both revisions routed globally with no overflow. The committed grid feed points (``signoff/power_sources.toml``) still lie on the stripes of both grids, and the floorplan check passes on both tree databases. Adopted (the commit after cebf5f2). The final revision's setup after repair at global route, -0.161 ns, is below R20's +0.003 ns; R20's sign-off read 0.22 ns better than its flow's last estimate.
 
+The SRAM lead with the feeds counted
+------------------------------------
+R21's extraction gives each feed segment about 0.18 ns at slow (taps at 1.54 to 1.77 ns, the output band's SRAMs at 1.93 to 2.52 ns). A scratch variant of the tree stage counted 0.18 ns a segment into each SRAM's arrival when choosing its tap, and took the earliest tap where none gives the whole lead. On the 60 um corridor's placements it chose taps further up the tree (feeds up to 1.9 mm, five segments):
+
+.. list-table:: Tree stage and global route, corridor 60 um, without / with the feeds counted
+   :header-rows: 1
+
+   * - revision
+     - core skew at slow (ns)
+     - SRAMs at slow: min / mean / max (ns), core mean
+     - clock group estimate (mW)
+     - global route, setup at slow before / after repair (ns)
+   * - base
+     - 0.217 / 0.285
+     - 1.654 / 1.898 / 2.191, 2.837 / 1.529 / 1.666 / 1.823, 2.804
+     - not measured / 20.77
+     - -0.283 / -0.001, and -0.396 / -0.270
+   * - final revision
+     - 0.296 / 0.259
+     - 1.775 / 2.066 / 2.394, 2.850 / 1.572 / 1.731 / 1.907, 2.883
+     - not measured / 21.64
+     - -0.485 / -0.161, and -0.471 / -0.103
+
+The lead came back to 0.98 to 1.27 ns on both revisions, but the base's setup after repair at global route fell from -0.001 to -0.270 ns and its skew rose, with the paths not yet read. Not adopted at this stop.
+
 Run R21
 -------
 Run R21 is ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 1b5a464 (tree A), both revisions side by side at 7 threads. The final revision stopped in global route (above); the run was ended there after 95 minutes of repair, so ``runs/signoff.csv`` is not renewed. The base ran to the end.
@@ -190,5 +215,5 @@ Every project check of ``make signoff`` on the base passed: floorplan, utilizati
 What is left
 ------------
 - The 60 um corridor through routing and sign-off, in the next record run.
-- The SRAM clock lead: the tap's choice should count the repeaters' delay.
+- The SRAM clock lead: counting the feeds in the tap's choice restores it but costs the base 0.27 ns at global route (above); the base's worst paths with it are still to be read.
 - Skew: with the 60 um corridor and tree C the tree stage reads 0.217 ns (base) and 0.296 ns (final revision); with R20's and R21's growth to sign-off (0.05 to 0.09 ns) both would stay under 0.40 ns, which only a full run can show.
