@@ -119,6 +119,8 @@ The test command is `make ci` (CI runs it through `.ci/run`). It checks the mode
 | `make clock_tree_report DESIGN=...` | clock cells and their area, wire, levels and insertion by region, on a stage's estimates (`CLOCK_STAGE`, default `5_cts`; databases before detailed routing only, since Tcl cannot read a routed wire's length) |
 | `make load_share DESIGN=...` | share of the workload's cycles in which each register group's load condition holds and in which it takes a new value |
 | `make power_table DESIGN=...` | sign-off's power of the final layout by class, unit and region, with the register groups' load shares (after `signoff run` and `make load_share`) |
+| `openroad -python -no_splash -exit scripts/power_compare.py build/signoff/DESIGN OTHER/signoff/DESIGN` | sign-off's power of two runs by class, and the kinds of cell in the combinational group that changed most |
+| `POWER_INPUT=DB POWER_ACTIVITY=build/signoff/DESIGN/activity/activity.tcl SDC=constraints/func.sdc openroad -no_init -no_splash -exit scripts/power_estimate.tcl` | power of a flow database at typical with a sign-off run's activity, on placement estimates (or `POWER_SPEF`), to judge a placement or repair change before a full run |
 | `make gate_equivalence DESIGN=...` | proof that the RTL equals release 1.0's with every clock gate read as its enable |
 | `scripts/antenna_strict.sh GDS TOP REPORT` | the kit's antenna deck made stricter, on a GDS |
 | `make signoff` | rebuilds both revisions to GDS and views, runs `signoff run` on both and the project's own checks (`SIGNOFF_ARGS=--record` renews `runs/signoff.csv`) |
