@@ -201,14 +201,19 @@ The plan was reviewed against the specification before design work, and again wh
      - The tree builder's H-tree for a 64-register slot clock in channel 3 skipped its middle levels, so its root drove 16 leaf buffers; sign-off holds clock nets to a fanout of 8, and no step of the flow checked clock fanout (run R22, final revision).
      - fails sign-off
      - After the builder, a clock net over the fanout limit gets its loads split, by halving their box, under buffers of its driver's cell.
-     - tree stage on R22's placements: every clock net within 8 loads, global route without overflow; sign-off in the next full run
+     - tree stage on R22's placements: every clock net within 8 loads, global route without overflow; run R23: sign-off's electrical check passed on both revisions
    * - DR39
      - A leaf ``sg13g2_buf_4`` drove seven registers and one 400 um away, 153 ps of slew at typical against sign-off's 150 ps (run R22, base); the flow held no clock pin slew limit, and its estimates read that slew 20% low.
      - fails sign-off
      - A leaf whose register clock pins exceed 0.18 ns at slow on the estimates takes the next stronger buffer.
-     - tree stage on R22's placements: 3 leaves resized in the base, 1 in the final revision; sign-off in the next full run
+     - tree stage on R22's placements: 3 leaves resized in the base, 1 in the final revision; run R23: sign-off's clock checks passed on both revisions, largest register clock pin slew 106 ps (base) and 117 ps (final revision) at typical
    * - DR40
      - An SRAM feed's repeaters stood on the straight line from a spine tap to a channel 1 SRAM; one fell on a macro and went to channel 2, and that segment took 0.69 ns at slow, leaving that SRAM a lead of 0.41 ns (run R22, final revision; the base had two repeaters of one feed in channel 2, and a lead of 0.95 ns there).
      - costs margin
      - The feed's repeaters follow a path inside the tap's region and the SRAM's channel.
-     - tree stage on R22's placements: all 30 (base) and 32 (final revision) feed buffers in the spine or their SRAM's channel, by a scratch count that flags R22's three; arrival at sign-off in the next full run
+     - tree stage on R22's placements: all 30 (base) and 32 (final revision) feed buffers in the spine or their SRAM's channel, by a scratch count that flags R22's three; run R23: sign-off's clock checks passed on both revisions
+   * - DR41
+     - The first ECO round's antenna diodes took two nets of the final revision to 9 and 10 pins; the second round's ``repair_design`` counted the diodes as loads and put a ``sg13g2_buf_4`` in series ahead of the real loads, on estimates that do not see its new wire, and one path fell from -0.003 to -0.293 ns (run R23, sign-off -0.094 ns). Sign-off's fanout check does not count the diodes.
+     - fails sign-off
+     - In each ECO round, a net over the fanout limit only by diodes is left out of ``repair_design``. A third ECO round was tried on R23's database and not adopted: it put another buffer in series (-0.538 ns).
+     - R23's second ECO round run again with the fix on R23's first-round database: flow setup -0.082 ns against -0.293 ns; sign-off in the next full run

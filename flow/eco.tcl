@@ -123,9 +123,60 @@ global_route -start_incremental -allow_congestion
 # buffers: in run R16b's second round of the final revision it put a sg13g2_buf_1 on a fanout violation
 # that a diode had made, its net came out at 216 fF once routed (1.1 ns slew), and setup fell from -0.045
 # to -0.829 ns; with buf_1 and buf_2 barred it took a sg13g2_dlygate4sd3_1 there (run R16c, -1.118 ns).
+#
+# A net that is over the fanout limit of 8 only by the router's diodes is left out of repair_design,
+# which counts every pin. Sign-off's fanout check counts antenna diodes as capacitance and not as
+# fanout (its note), and read 8 on a net of run R23 with 8 loads and a diode. In R23 the first round's
+# diodes took
+# two such nets to 9 and 10 pins, the second round's repair_design put a sg13g2_buf_4 in series ahead
+# of their loads, and one path of the final revision fell from -0.003 to -0.293 ns (sign-off: -0.094
+# ns); a third round, tried on R23's database, put yet another buffer in series (-0.538 ns).
+set eco_max_fanout 8
+set diode_fanout_nets {}
+set diode_nets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $antenna_diode} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set diode_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $diode_nets] {
+  set loads 0
+  set diodes 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    incr loads
+    if {[[[$iterm getInst] getMaster] getName] eq $antenna_diode} {
+      incr diodes
+    }
+  }
+  # an output port is a load too
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      incr loads
+    }
+  }
+  if {$loads > $eco_max_fanout && $loads - $diodes <= $eco_max_fanout} {
+    set sta_net [get_nets -quiet [$net getName]]
+    if {$sta_net eq ""} {
+      utl::error FLW 92 "net [$net getName] of a diode not found by name"
+    }
+    lappend diode_fanout_nets $sta_net
+  }
+}
+puts "eco: [llength $diode_fanout_nets] nets over the fanout limit only by diodes, left out of repair_design"
+foreach net $diode_fanout_nets {
+  set_dont_touch $net
+}
 set_dont_use $eco_weak_buffers
 repair_design
 unset_dont_use $eco_weak_buffers
+foreach net $diode_fanout_nets {
+  unset_dont_touch $net
+}
 # repair_design finds such drivers on the extracted parasitics but cannot buffer their nets there (it
 # has no estimate for the new wires, EST-0027). In run R16 two nor2_2 cells of the final revision in
 # channel 2 kept 608 and 443 fF on detoured wires to their cut buffers in channel 1 through both rounds.

@@ -91,7 +91,13 @@ Run R22 (`runs/r22_record.rst`, commit 302f7ed, `make signoff SIGNOFF_ARGS=--rec
 
 Since then (commits 4e62790 and 3820191) the tree stage splits any clock net over the fanout of 8 under buffers of its driver's cell, gives a stronger buffer to any leaf whose register clock pins exceed 0.18 ns at slow on its estimates, and lays each SRAM feed through the tap's region and the SRAM's channel. On R22's placements the tree stage read a skew of 0.285 ns (base) and 0.250 ns (final revision), and global route ended with no overflow at +0.005 and -0.170 ns after repair.
 
-Open for release 1.1: a full record run of both revisions with these changes, then the release runs; the combinational group (power recovery by the resizer at global route cost 0.7 and 1.3 ns of TNS there and was not adopted).
+Run R23 (`runs/r23_record.rst`, commit 3416c96, `make signoff SIGNOFF_ARGS=--record` in a fresh clone, about 191 minutes) built both revisions with those fixes. The base passed sign-off (SIGNOFF PASS, 29 checks; the record check not applicable with `--record`), with clock group 19.35 mW, power 88.75 mW, sequential 39.74 mW, combinational 14.22 mW, skew at slow 0.356 ns, largest register clock pin slew 106 ps at typical, setup +0.185 ns, hold +0.074 ns and hold-buffer area 3,772 um2. The final revision failed sign-off on setup alone, -0.094 ns on one endpoint; every other check passed, with clock group 18.93 mW, power 89.95 mW, sequential 40.28 mW, combinational 15.32 mW, skew 0.325 ns, hold +0.071 ns and hold-buffer area 11,904 um2. Every project check of `make signoff` passed on both. `runs/signoff.csv` is therefore not renewed.
+
+The miss came from the ECO stage: the first round's antenna diodes took two nets to 9 and 10 pins, the second round's `repair_design` counted the diodes as loads and put a buffer in series ahead of the real loads, and one path fell from -0.003 to -0.293 ns on the flow's extraction. Sign-off's fanout check counts diodes as capacitance, not as fanout. Since the next commit each ECO round leaves a net that is over the fanout limit only by diodes out of `repair_design`. With that fix, R23's second round run again on its first-round database read -0.082 ns, and sign-off's slack check alone on the resulting layout +0.027 ns (a partial run, not a sign-off). A third ECO round, tried first, made it worse (-0.538 ns) and was not adopted.
+
+The combinational group (study W1, `runs/w1_combinational_power.rst`): R22 and R23 exceed release 1.0's by 0.14 mW (base) and 0.28 to 0.30 mW (final revision). The difference is in wire repeaters on long transform-path nets (0.542 against 0.376 mW in the base), from where global placement puts the transform path on the 60 um corridor's floorplan; R21 on the 40 um corridor met the base's target (14.02 mW), but the final revision did not route on it. Three attempts were judged and not adopted: power recovery by the resizer at global route and on the routed database (at most 0.04 mW, with TNS worse), the inverse engine's delay line held in channel 2 and the ramp held between channels 1 and 2 (0.36 to 0.68 mW more on placement estimates with sign-off's activity). The target stays missed with these figures as the best.
+
+Open for release 1.1: a full record run of both revisions with the ECO fix, then the release runs.
 
 ## Using the repository
 
