@@ -12,6 +12,12 @@ set eco_hold_target $hold_margin
 set eco_drive_buffer sg13g2_buf_8
 # buffers that repair_design may not use in a round, see below: the weak ones and the delay cells
 set eco_weak_buffers {sg13g2_buf_1 sg13g2_buf_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# useful skew in the last round: the buffer on a register's clock pin, at most so many a register, and
+# the slack that each one must leave on the paths that the register launches and on its hold checks
+set eco_useful_skew $::env(ECO_USEFUL_SKEW)
+set eco_skew_buffer sg13g2_buf_2
+set eco_skew_buffers_max 8
+set eco_skew_room 0.1
 
 # parasitics of the routed database, from the SPEF that the routing stage wrote
 # Extraction drops the router's patches. Run in this session ahead of detailed routing, it left wires
@@ -69,6 +75,62 @@ proc overloaded_drivers {report} {
     }
   }
   return [dict values $drivers]
+}
+
+# worst slack of the paths through a pin at either corner, in ns
+proc pin_slack {side option pins} {
+  set worst 1e9
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay $side -scenes $corner $option $pins] {
+      set worst [expr {min($worst, [sta::time_sta_ui [$path slack]])}]
+    }
+  }
+  return $worst
+}
+
+# Useful skew at the registers where setup still misses. In run R24 the final revision's last misses lay
+# in the forward engine's second delay line, whose clock arrived 0.39 ns (sign-off) before the clock of
+# the registers that launch into it, on routes round through the spine that no repair could shorten.
+# Each such register takes its clock through buffers beside it, one at a time, while the paths that it
+# launches and the hold checks at its inputs keep room for another buffer.
+proc delay_capture_clocks {} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set added 0
+  set registers 0
+  # endpoints by name, since a path object does not outlive a change of the netlist
+  set endpoints {}
+  foreach path [find_timing_paths -path_delay max -scenes slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0.0] {
+    lappend endpoints [get_full_name [$path pin]]
+  }
+  foreach name $endpoints {
+    set endpoint [get_pins $name]
+    set cell [get_cells -of_objects $endpoint]
+    set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+    if {$clock_pin eq ""} continue
+    # Hold at the scan data input is left to the hold repair that follows, since the scan path from the
+    # register before in the chain has most of a period to spare.
+    set inputs {}
+    foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
+      if {[get_property $pin lib_pin_name] ni {CLK SCD}} {
+        lappend inputs $pin
+      }
+    }
+    set count 0
+    while {$count < $::eco_skew_buffers_max && [pin_slack max -to $endpoint] < 0.0 &&
+           [pin_slack max -from $clock_pin] >= $::eco_skew_room &&
+           [pin_slack min -to $inputs] >= $::eco_hold_target + $::eco_skew_room} {
+      lassign [[sta::sta_to_db_inst $cell] getLocation] x y
+      insert_buffer -net [get_nets -of_objects $clock_pin] -load_pins $clock_pin -buffer_cell $::eco_skew_buffer \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name eco_skew -net_name eco_skew_net
+      incr count
+    }
+    if {$count > 0} {
+      incr registers
+      incr added $count
+      puts [format "eco: %d clock buffers at %s, setup slack %.3f ns" $count [get_full_name $cell] [pin_slack max -to $endpoint]]
+    }
+  }
+  puts "eco: $added clock buffers at $registers registers"
 }
 
 set setup_before [worst_slack max]
@@ -191,7 +253,12 @@ foreach driver [overloaded_drivers ${eco_output}_electrical_repair.rpt] {
   incr drive_buffers
 }
 puts "eco: $drive_buffers buffers beside drivers over a slew or load limit"
-if {$setup_before < 0.0} {
+# The third round only adds skew. Its repair_timing on run R24's final revision, after a second round
+# that had left misses on the same paths, stopped with RSZ-0074 on a global route that it could not
+# rebuild.
+if {$setup_before < 0.0 && $eco_useful_skew} {
+  delay_capture_clocks
+} elseif {$setup_before < 0.0} {
   repair_timing -setup -setup_margin 0.0 -max_passes 5 -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $eco_hold_target -max_buffer_percent 2

@@ -1,6 +1,6 @@
 source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
-load_checkpoint $::env(BUILD)/9_eco.odb
+load_checkpoint $::env(BUILD)/10_eco.odb
 
 set block [ord::get_db_block]
 

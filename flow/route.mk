@@ -11,16 +11,21 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(call stamp,groute,flow/groute.tcl $(
 $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb $(call stamp,route,flow/route.tcl $(PNR_COMMON) $(SDC))
 	$(call openroad_stage,flow/route.tcl,$(BUILD)/7_route.log)
 
-# two ECO rounds; the second passes the database through when the first leaves no miss
-$(BUILD)/8_eco.odb: PNR_ENV += ECO_INPUT=7_route ECO_OUTPUT=8_eco
+# three ECO rounds, each passing the database through when the one before leaves no miss; the third
+# adds useful skew at the registers that still miss setup
+$(BUILD)/8_eco.odb: PNR_ENV += ECO_INPUT=7_route ECO_OUTPUT=8_eco ECO_USEFUL_SKEW=0
 $(BUILD)/8_eco.odb: $(BUILD)/7_route.odb $(call stamp,eco,flow/eco.tcl $(PNR_COMMON) $(SDC))
 	$(call openroad_stage,flow/eco.tcl,$(BUILD)/8_eco.log)
 
-$(BUILD)/9_eco.odb: PNR_ENV += ECO_INPUT=8_eco ECO_OUTPUT=9_eco
+$(BUILD)/9_eco.odb: PNR_ENV += ECO_INPUT=8_eco ECO_OUTPUT=9_eco ECO_USEFUL_SKEW=0
 $(BUILD)/9_eco.odb: $(BUILD)/8_eco.odb $(call stamp,eco,flow/eco.tcl $(PNR_COMMON) $(SDC))
 	$(call openroad_stage,flow/eco.tcl,$(BUILD)/9_eco.log)
 
-$(BUILD)/final.gds: $(BUILD)/9_eco.odb $(call stamp,final,flow/final.tcl $(PNR_COMMON))
+$(BUILD)/10_eco.odb: PNR_ENV += ECO_INPUT=9_eco ECO_OUTPUT=10_eco ECO_USEFUL_SKEW=1
+$(BUILD)/10_eco.odb: $(BUILD)/9_eco.odb $(call stamp,eco,flow/eco.tcl $(PNR_COMMON) $(SDC))
+	$(call openroad_stage,flow/eco.tcl,$(BUILD)/10_eco.log)
+
+$(BUILD)/final.gds: $(BUILD)/10_eco.odb $(call stamp,final,flow/final.tcl $(PNR_COMMON))
 	$(call openroad_stage,flow/final.tcl,$(BUILD)/final.log)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
@@ -29,7 +34,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/final.gds
 cts: $(BUILD)/5_cts.odb
 groute: $(BUILD)/6_groute.odb
 route: $(BUILD)/7_route.odb
-eco: $(BUILD)/9_eco.odb
+eco: $(BUILD)/10_eco.odb
 final: $(BUILD)/final.gds
 
 # insertion and skew by clock, and for the port registers

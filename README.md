@@ -47,7 +47,7 @@ Closed in this state:
 
 - Specification, interface, integration notes and review table in `doc/`, and a bit-accurate model in `model/` that writes the testbench cases.
 - Full RTL of both revisions; the testbench passes all runs of both, with coverage and mutants within their bars.
-- Synthesis, floorplan, power grid, scan, placement by data flow with port buffers and reset trees, clock tree, global and detailed routing, two ECO rounds on the routed database, the GDS and the hand-off views (GDS, LEF, netlists, SDC by mode, SPEF and Liberty by corner, Liberty by mode), driven by make.
+- Synthesis, floorplan, power grid, scan, placement by data flow with port buffers and reset trees, clock tree, global and detailed routing, three ECO rounds on the routed database (the third adds useful skew at registers that still miss setup), the GDS and the hand-off views (GDS, LEF, netlists, SDC by mode, SPEF and Liberty by corner, Liberty by mode), driven by make.
 - Both revisions signed off by one `make signoff` from an empty build folder (run R18, commit de3a4c2): `signoff run` gives SIGNOFF PASS for `kinoite_rsmp` (29 checks) and for `kinoite_rsmp_blur` (30 checks, the frozen outline against the base included), and every project check of `make signoff` passes on both: column chain, floorplan, utilization, area by cause, scan shift through all 24 chains of the routed netlist, the four-state reset check, the views check, the stricter antenna deck, the match of the two layouts and the feed points.
 
 Open:
@@ -118,7 +118,7 @@ The test command is `make ci` (CI runs it through `.ci/run`). It checks the mode
 | `scripts/column_chain.sh` | column-chain latency |
 | `scripts/scan_shift.sh build/kinoite_rsmp` | shift through every scan chain of the placed netlist |
 | `make xcheck DESIGN=...` | four-state reset check of the placed netlist |
-| `make cts groute route eco final DESIGN=...` | clock tree, global and detailed routing, two timing and antenna ECO rounds on the routed database, final database and GDS |
+| `make cts groute route eco final DESIGN=...` | clock tree, global and detailed routing, two timing and antenna ECO rounds and a useful-skew round on the routed database, final database and GDS |
 | `make final_picture DESIGN=...` | pictures of the final layout: floorplan with cells by region (`final.png`) and metals (`final_metals.png`) |
 | `make rc_correlation DESIGN=...` | estimates against the routed layout's extraction, net by net |
 | `tests/unit/module_run.sh` | unit harnesses of the tile former, frame counter, forward engine and input band |
