@@ -217,3 +217,8 @@ The plan was reviewed against the specification before design work, and again wh
      - fails sign-off
      - In each ECO round, a net over the fanout limit only by diodes is left out of ``repair_design``. A third ECO round was tried on R23's database and not adopted: it put another buffer in series (-0.538 ns).
      - R23's second ECO round run again with the fix on R23's first-round database: flow setup -0.082 ns against -0.293 ns; sign-off in the next full run
+   * - DR42
+     - The final revision's placement put the forward engine's first delay line in channel 2 and split the second between channels 1 and 2. Nets between them ran round through the spine, where no ECO round can buffer a routed net, and the second line's clock arrived 0.39 ns before the clock of the registers that launch into it. Setup missed by 0.276 ns on 4 endpoints (run R24).
+     - fails sign-off
+     - A third ECO round puts buffers on the clock pin of each register that still misses setup, one at a time, while the paths that it launches and the hold checks at its inputs keep 0.1 ns of room. Holding the two delay lines in one channel at placement was tried four ways and dropped. The three that reached global route left 19 to 335 congested edges at the first route, against R24's 1.
+     - run R25: 24 buffers at 6 registers, sign-off setup +0.241 ns (SIGNOFF PASS); the placement trials in R25's record

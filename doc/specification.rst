@@ -327,7 +327,7 @@ The core area equals the die. Rows whose edge lies on the die's edge are left ou
 
 The grid uses Metal5 and TopMetal1 only. TopMetal1 stripes, 2.2 um wide at a pitch of 75.6 um, run north to south over the whole core and are the block's supply pins. The Metal1 rails reach them through via stacks in the spine and the channels. Metal5 straps, 2 um wide at a pitch of 25.2 um, run east to west over every macro row and cross the macros' Metal4 supply pins. They take about 16% of Metal5 over the array and leave the rest to the buses that cross it.
 
-Each clock port drives a sg13g2_buf_16 beside its pin, which drives the tree. The core clock has one root buffer (sg13g2_buf_16) for each channel and one for the spine, the spine's at the centre of its registers, so each channel gets a tree of its own that enters from the spine and no branch crosses a macro row. Gated clocks are split by region in the same way. Each clock gate has a copy for each group of up to 16 of its registers, except in channel 3. The SRAM clock pins are kept off the tree. Each is then hung, through a sg13g2_buf_16 of its own and a sg13g2_buf_8 repeater every 400 um of feed, on a tap in its channel or in the spine (the feed runs inside the tap's region and the SRAM's channel, never across a macro row) from which the SRAM, with 0.18 ns counted for each segment of its feed, arrives 1.1 ns ahead of the core registers' mean insertion, or on the earliest tap where none gives that lead. The lead gives read data, which leaves the macro about 6.5 ns after its clock at the slow corner, more of the cycle, and meets the SRAM inputs' hold time (about 1.0 ns at slow) without delay cells at their pin registers. Counted on the tap alone, the repeaters took the output band's first two SRAMs to a lead of 0.31 ns in run R21; with the feeds counted the tree stage gives 0.98 to 1.27 ns (study T5). A clock net that the tree builder leaves over the fanout limit of 8 gets its loads split under buffers of its driver's cell, and a leaf whose register clock pins exceed 0.18 ns of slew at slow on the tree stage's estimates (sign-off's 150 ps at typical, with margin) takes a stronger buffer. Once the trees are built, each region is centred on the latest region by delay stages (sg13g2_buf_8) at its root, and a branch balance then bypasses the tree builder's balancing delays above late branches, moves late clock gates up their own clock path and delays early groups, within 0.08 ns of the median arrival (study T5). The control clock is delayed between its port and its port buffer by sg13g2_buf_2 stages to the core tree's mean insertion at the core registers that exchange data with the control registers. On global routes the match is made again at the slow corner by taking stages out.
+Each clock port drives a sg13g2_buf_16 beside its pin, which drives the tree. The core clock has one root buffer (sg13g2_buf_16) for each channel and one for the spine, the spine's at the centre of its registers, so each channel gets a tree of its own that enters from the spine and no branch crosses a macro row. Gated clocks are split by region in the same way. Each clock gate has a copy for each group of up to 16 of its registers, except in channel 3. The SRAM clock pins are kept off the tree. Each is then hung, through a sg13g2_buf_16 of its own and a sg13g2_buf_8 repeater every 400 um of feed, on a tap in its channel or in the spine (the feed runs inside the tap's region and the SRAM's channel, never across a macro row) from which the SRAM, with 0.18 ns counted for each segment of its feed, arrives 1.1 ns ahead of the core registers' mean insertion, or on the earliest tap where none gives that lead. The lead gives read data, which leaves the macro about 6.5 ns after its clock at the slow corner, more of the cycle, and meets the SRAM inputs' hold time (about 1.0 ns at slow) without delay cells at their pin registers. Counted on the tap alone, the repeaters took the output band's first two SRAMs to a lead of 0.31 ns in run R21; with the feeds counted the tree stage gives 0.98 to 1.27 ns (study T5). A clock net that the tree builder leaves over the fanout limit of 8 gets its loads split under buffers of its driver's cell, and a leaf whose register clock pins exceed 0.18 ns of slew at slow on the tree stage's estimates (sign-off's 150 ps at typical, with margin) takes a stronger buffer. Once the trees are built, each region is centred on the latest region by delay stages (sg13g2_buf_8) at its root, and a branch balance then bypasses the tree builder's balancing delays above late branches, moves late clock gates up their own clock path and delays early groups, within 0.08 ns of the median arrival (study T5). The control clock is delayed between its port and its port buffer by sg13g2_buf_2 stages to the core tree's mean insertion at the core registers that exchange data with the control registers. On global routes the match is made again at the slow corner by taking stages out. After routing, a register that still misses setup can take its clock through up to 8 sg13g2_buf_2 beside it (useful skew, the third ECO round), as long as the paths that it launches and the hold checks at its inputs other than the scan input keep 0.1 ns of room. In run R25 the final revision has 24 such buffers at 6 registers, which arrive up to 0.41 ns after the latest of the rest, and the base has none.
 
 Each asynchronous reset gets a buffer tree of its own at placement, with a fanout of at most 8 and no hop longer than 600 um. The loads of each channel hang on a subtree that starts at the channel's mouth in the spine, so no reset net joins two channels.
 

@@ -376,6 +376,26 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      - 8 congested edges after global route
      - 0
      - 835,429
+   * - R25
+     - efa7813
+     - kinoite_rsmp
+     - final layout, sign-off: SIGNOFF PASS (record not applicable with ``--record``); R24's layout through detailed routing, with the third ECO round, which changed no cell
+     - +0.179 (sign-off, func, slow); +0.010 flow after the ECO stage; -0.233 routed before it; +0.002 at global route
+     - 0 (sign-off)
+     - +0.067 (sign-off, fast)
+     - 0
+     - 0
+     - 779,962
+   * - R25
+     - efa7813
+     - kinoite_rsmp_blur
+     - final layout, sign-off: SIGNOFF PASS (record not applicable with ``--record``); R24's layout through detailed routing, with the third ECO round's useful skew at 6 registers
+     - +0.241 (sign-off, func, slow); +0.053 flow after the ECO stage; -1.669 routed before it; -0.904 at global route
+     - 0 (sign-off)
+     - +0.065 (sign-off, fast)
+     - 8 congested edges after global route
+     - 0
+     - 835,429
    * - P4
      - d3764f8
      - kinoite_rsmp_blur
@@ -387,8 +407,8 @@ Each run that decided something has a record in this folder. Slack is in ns at t
      -
      - 832,688
 
-Runs R4 to R20 have records of their own (``r4_channel_nets.rst``, which also covers P4, ``r5_slot_corridor.rst``, ``r6_groute_adjustments.rst``, ``r7_diode_antenna_repair.rst``, ``r8_first_routed_signoff.rst``, ``r9_register_array_netlist.rst``, ``r13_data_flow_placement.rst``, which also covers R10 to R12, ``r14_both_revisions.rst``, ``r15_correlated_estimates.rst``, ``r16_both_revisions.rst``, ``r17_release.rst`` ``r18_release.rst`` and ``r19_power_table.rst``, the power table of release 1.0). Run R21's record is part of study T5's (``t5_branch_balance.rst``); runs R22, R23 and R24 have their own (``r22_record.rst``, ``r23_record.rst``, ``r24_record.rst``). So have T1 (``t1_clock_tree_diagnosis.rst``), a clock-tree study that was not adopted, T2 (``t2_clock_skew_sources.rst``), a study of the core clock's skew on R17's base, T3 (``t3_clock_gate_copies.rst``), a study of clock-gate copies on R17's placed databases, adopted later with T4, T4 (``t4_tree_stage.rst``), the repeatability of the tree stage and release 1.1's tree on R19's placements, T5 (``t5_branch_balance.rst``), the SRAM clock feeds, the branch balance of the tree on release 1.1's gated RTL and the final revision's global route on it, L2 (``l2_register_arrays.rst``), a synthesis change checked by sign-off's RTL check alone, and W1 (``w1_combinational_power.rst``), where release 1.1's combinational group rose against release 1.0's and three attempts on it, judged at global route, on the routed database and at placement. Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
+Runs R4 to R20 have records of their own (``r4_channel_nets.rst``, which also covers P4, ``r5_slot_corridor.rst``, ``r6_groute_adjustments.rst``, ``r7_diode_antenna_repair.rst``, ``r8_first_routed_signoff.rst``, ``r9_register_array_netlist.rst``, ``r13_data_flow_placement.rst``, which also covers R10 to R12, ``r14_both_revisions.rst``, ``r15_correlated_estimates.rst``, ``r16_both_revisions.rst``, ``r17_release.rst`` ``r18_release.rst`` and ``r19_power_table.rst``, the power table of release 1.0). Run R21's record is part of study T5's (``t5_branch_balance.rst``); runs R22 to R25 have their own (``r22_record.rst``, ``r23_record.rst``, ``r24_record.rst``, ``r25_record.rst``, which also covers the placement trials A, B, D and E). So have T1 (``t1_clock_tree_diagnosis.rst``), a clock-tree study that was not adopted, T2 (``t2_clock_skew_sources.rst``), a study of the core clock's skew on R17's base, T3 (``t3_clock_gate_copies.rst``), a study of clock-gate copies on R17's placed databases, adopted later with T4, T4 (``t4_tree_stage.rst``), the repeatability of the tree stage and release 1.1's tree on R19's placements, T5 (``t5_branch_balance.rst``), the SRAM clock feeds, the branch balance of the tree on release 1.1's gated RTL and the final revision's global route on it, L2 (``l2_register_arrays.rst``), a synthesis change checked by sign-off's RTL check alone, and W1 (``w1_combinational_power.rst``), where release 1.1's combinational group rose against release 1.0's and three attempts on it, judged at global route, on the routed database and at placement. Runs R1 (clock tree, global route with 17,190 overflows), R2 (channel fences, 77,405 overflows, not kept) and R3 (pin registers kept apart, 17,633 overflows, not kept), L1 (sign-off's logic checks on the placed database) and C1 (project checks seen to fail) have records of their own but no row, since they reached no new stage of the committed flow.
 
 ``layout_place.png`` is the base revision after placement in the floorplan of run R5, written by ``make picture`` at commit 8780b4c: macros in grey, the routing corridor between the slots in white, the keep-out outlined in red.
 
-``layout_route_r22.png`` and ``layout_route_r22_blur.png`` are the final layouts of run R22, base and final revision, drawn by ``scripts/layout_picture.py`` as ``make final_picture`` draws them. ``layout_route_r21.png`` is the base revision's final layout of run R21, drawn by ``make final_picture``. ``layout_route_r20_blur.png`` is the final revision's final layout of run R20, drawn the same way. ``layout_route_r18_blur.png`` is the final revision's final layout of run R18, drawn by ``make final_picture`` (the README shows it). ``layout_route_r17.png`` and ``layout_route_r17_blur.png`` are the final layouts of run R17, base and final revision, drawn the same way; the README shows the base one, since R18's base layout is the same. ``layout_route_r16.png`` and ``layout_route_r16_blur.png`` are the final layouts of run R16a, base and final revision, drawn the same way; the base one equals R15's picture, since the base's placement did not change. ``layout_route_r15.png`` is the base revision's final layout of run R15, drawn by ``make final_picture``: macros as outlines with their pin edge in red, the keep-out hatched, the corridor outlined, and the standard cells coloured by region. ``layout_route_r14.png`` is the base revision's final layout of run R14, drawn the old way. ``layout_route_r8.png`` is the routed base revision of run R8 before its ECO stage, drawn from its GDS by ``scripts/gds_picture.py``: the metals from Metal1 to TopMetal1, the SRAMs at the left in two columns with the corridor between them, the spine at the right and the keep-out in its top corner.
+``layout_route_r25_blur.png`` is the final revision's final layout of run R25, drawn by ``scripts/layout_picture.py`` as ``make final_picture`` draws it. R25's base has the same cells in the same places as R24's, whose picture ``layout_route_r24.png`` stands for it. ``layout_route_r22.png`` and ``layout_route_r22_blur.png`` are the final layouts of run R22, base and final revision, drawn by ``scripts/layout_picture.py`` as ``make final_picture`` draws them. ``layout_route_r21.png`` is the base revision's final layout of run R21, drawn by ``make final_picture``. ``layout_route_r20_blur.png`` is the final revision's final layout of run R20, drawn the same way. ``layout_route_r18_blur.png`` is the final revision's final layout of run R18, drawn by ``make final_picture`` (the README shows it). ``layout_route_r17.png`` and ``layout_route_r17_blur.png`` are the final layouts of run R17, base and final revision, drawn the same way; the README shows the base one, since R18's base layout is the same. ``layout_route_r16.png`` and ``layout_route_r16_blur.png`` are the final layouts of run R16a, base and final revision, drawn the same way; the base one equals R15's picture, since the base's placement did not change. ``layout_route_r15.png`` is the base revision's final layout of run R15, drawn by ``make final_picture``: macros as outlines with their pin edge in red, the keep-out hatched, the corridor outlined, and the standard cells coloured by region. ``layout_route_r14.png`` is the base revision's final layout of run R14, drawn the old way. ``layout_route_r8.png`` is the routed base revision of run R8 before its ECO stage, drawn from its GDS by ``scripts/gds_picture.py``: the metals from Metal1 to TopMetal1, the SRAMs at the left in two columns with the corridor between them, the spine at the right and the keep-out in its top corner.

@@ -42,7 +42,7 @@ Before repair on global routes, the final revision read -2.682 ns at slow. The w
      - +0.010 (TNS 0)
      - -0.591 (TNS -2.46)
    * - second ECO round
-     - passed through
+     - +0.010 (TNS 0), for one antenna violation and hold at +0.047 ns
      - -0.532 (TNS -1.97)
    * - sign-off
      - +0.179

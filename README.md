@@ -52,7 +52,7 @@ Closed in this state:
 
 Open:
 
-- At the current head (run R24) the base passes sign-off and the final revision fails it on setup, -0.276 ns on 4 endpoints of the forward engine (section Release 1.1). Release 1.0 (commit de3a4c2) does not have the core reset mends of commit 3ce80c9.
+- At the current head (run R25, commit efa7813) both revisions pass sign-off, and every project check of `make signoff` passes (section Release 1.1). Release 1.1's release runs are still to come. Release 1.0 (commit de3a4c2) does not have the core reset mends of commit 3ce80c9.
 - The views check passes on both revisions. In R16 it failed on the final revision (`aln_ready`, model 63 ps pessimistic at slow). The cause was the delay file from which the models are made: `write_sdf` keeps one delay per output edge for a non-unate arc set and `read_sdf` sets it on both input edges, and `read_sdf` also takes the late value of every check. `flow/views_timing.tcl` now writes such arcs by input edge and hold and removal checks at their early value (commit e487283); record `runs/r17_release.rst`.
 - The final revision's layout did not repeat from the same inputs: R17, R18 and R19 (a rebuild of release 1.0's inputs at commit 8f159ea) each came out different from the tree stage on, while the base repeated byte for byte. Study T4 (`runs/t4_tree_stage.rst`) found the cause: `optimize_mirroring`, run in the tree stage's own session after its multi-threaded repairs, mirrored a different set of cells on the same legal placement from run to run, and it repeated on that placement read afresh. Since commit 45de9ef placement and the tree stage mirror in a session of their own (`flow/mirror.tcl`), and two runs of the tree stage gave byte-identical databases. Release 1.1's record and release runs are to show that the whole flow repeats.
 - Global-route setup is 0.31 to 0.52 ns more optimistic than the routed layout at maximum RC (R18: base -0.029 against -0.551 ns, final revision -0.077 against -0.383 ns), against about 0.2 ns; the ECO stage closes the difference.
@@ -100,7 +100,9 @@ The combinational group (study W1, `runs/w1_combinational_power.rst`): R22 and R
 
 Run R24 (`runs/r24_record.rst`, layouts from commit 3ce80c9 with the global route fix of 1fb9d70, sign-off at 1fb9d70, `make signoff SIGNOFF_ARGS=--record` in a fresh clone) built both revisions with the ECO fix and the core reset mends of commit 3ce80c9. The base passed sign-off (SIGNOFF PASS, 29 checks) with clock group 20.59 mW, power 89.84 mW, sequential 39.76 mW, combinational 14.07 mW, skew at slow 0.371 ns, setup +0.179 ns and hold +0.067 ns, so it meets every figure target of release 1.1. The final revision failed sign-off on setup alone, -0.276 ns on 4 endpoints of the forward engine, with clock group 21.03 mW, power 91.99 mW, combinational 15.28 mW (0.25 mW above release 1.0's) and skew 0.410 ns (0.01 ns above the target). Its placement sent more nets between channels 1 and 2 than the corridor carries, and the router took some of them round through the spine, where the ECO rounds, which can resize but not buffer a routed net, left them. The first global route also left one SRAM clock wire in a gcell of zero capacity, on which the stage's incremental route stopped with GRT-0232; since commit 1fb9d70 the incremental routes allow congestion, as the first route and the ECO stage's route do. `runs/signoff.csv` is therefore not renewed.
 
-Open for release 1.1: the final revision's setup on the paths between channels 1 and 2 (two directions in R24's record), then a record run of both revisions and the release runs.
+Run R25 (`runs/r25_record.rst`, commit efa7813, `make signoff SIGNOFF_ARGS=--record` in a fresh clone whose build folder began as a copy of R24's, so that only the ECO rounds and what follows them ran) added a third ECO round. It puts buffers on the clock pin of each register that still misses setup, one at a time, while the paths that the register launches and its hold checks keep room (useful skew). In the final revision it put 24 `sg13g2_buf_2` at 6 registers of the forward engine, and the flow read +0.053 ns after routing. Both revisions passed sign-off (SIGNOFF PASS, 29 checks for the base and 30 for the final revision), and every project check of `make signoff` passed. The base's figures equal R24's. The final revision's: clock group 21.11 mW, power 92.07 mW, sequential 40.25 mW, combinational 15.28 mW (0.25 mW above release 1.0's), setup +0.241 ns, hold +0.065 ns. Its core clock skew at slow reads 0.818 ns, because the six delayed registers now end the spread; over the other 8,171 registers it is 0.408 ns, as in R24, against the target of 0.40 ns. Four placement variants that held the forward engine's first two delay lines in one channel were tried first and dropped, since each congested the first global route (19 to 335 edges against R24's 1). `runs/signoff.csv` is renewed from R25.
+
+Open for release 1.1: the release runs (a clean rebuild without `--record`, then `--release` on both revisions), and the targets table above, which still gives release 1.0's figures. The final revision misses two of release 1.1's figure targets, the combinational group (study W1) and the core clock skew, as above.
 
 ## Using the repository
 
